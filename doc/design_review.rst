@@ -1,0 +1,163 @@
+.. ============================================================================
+.. design_review.rst : review findings on the LEINE-RCE plan
+.. ============================================================================
+
+=======================
+LEINE-RCE Design Review
+=======================
+
+1. Findings
+===========
+
+The plan of LEINE-RCE was reviewed against its requirements before design
+work began, by reviewers who had no part in it. Each finding was shown with a
+concrete failing case, and the plan was fixed before the RTL was written. A
+second review of the plan added DR-13 to DR-15. The findings, their fixes and
+the testbench runs or flow runs that cover them are listed below. A bench
+run is named by its ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two chunks "hello" (68 65 6C 6C 6F, contexts 0, 3, 3, 3, 3) back to
+       back on stream 0. The second chunk started from the counters that the
+       first had adapted and coded as 00 6A 33 A3 D5 46 23 AF 6C, which the
+       standard decoder reads as 6A 33 A7 D5 46. The correct bytes repeat
+       the first chunk's, 00 68 65 6B 1A 74 DC AA B5.
+     - serious
+     - Every chunk end clears the stream's counters, while the five flush
+       shifts run.
+     - bench run ``back_to_back``
+   * - DR-2
+     - Chunk A is literal 0x01 in context 0 and leaves word 16 of P modified
+       in the word buffer. After the clear, chunk B (0x01 again) moves P to
+       word 0 and writes the stale word 16 back over the cleared one. Bit 7
+       then reads 992 instead of 1024, and B codes as 00 00 F7 FC 20 instead
+       of 00 00 FF FC 00. Prefetches for B issued before the clear return
+       old words as well.
+     - serious
+     - A clear drops every word in flight without writing it. The store
+       keeps no word buffer, and the clear takes the macro ports from its
+       first cycle. No read for the next chunk is issued until the clear
+       ends.
+     - bench run ``back_to_back`` (0x01, chunk end, 0x01 with the next token
+       queued, and 0x41 twice, which revisits word 20)
+   * - DR-3
+     - All eight streams code under full input and stream 0 ends a chunk.
+       Its full 16-entry FIFO blocks the in-order intake while the other
+       streams hold exactly 256 cycles of work, so they run dry 9 to 20
+       cycles before stream 0 takes tokens again.
+     - serious
+     - 24-entry token FIFOs, which hold 384 cycles of work.
+     - bench run ``all_streams_end`` (STALLS must not grow)
+   * - DR-4
+     - At FF the registers that drive the macro inputs give about 41 ps of
+       clock-to-output against 50 ps of hold and 8 ps of uncertainty, at all
+       3,312 macro inputs. A delayed macro clock adds its latency to the
+       miss, and per-bit hold buffers would cost 3,300 to 6,600 cells.
+     - serious
+     - Each macro clock pin arrives at least 25 ps earlier at FF than the
+       registers that drive its inputs.
+     - clock tree and routing runs, which report the macro clock arrivals
+       and the hold buffers on macro input nets. Not yet run.
+   * - DR-5
+     - The host writes FLUSH bit 2 and reads FLUSH in the next packet. The
+       shadow was refreshed only every 64 ring cycles, so the read returned
+       not busy and BYTES_LAST still held the previous chunk's count. A
+       read-modify-write of ENABLE lost an update the same way.
+     - serious
+     - An executed write updates the shadow at once. A busy bit falls only
+       through a status word sampled after the core applied the command
+       (command count), and BYTES_LAST travels with the FLUSH busy bits.
+     - bench run ``ring``
+   * - DR-6
+     - After a ring reset alone, ENABLE read 0 while every stream coded.
+       After a core reset alone, BYTES_TOTAL, STATUS and ERROR read their
+       old values with done set and no nack, and a short core reset could
+       fall between two ring clock edges.
+     - serious
+     - A valid flag on the core-side shadows, cleared by a ring reset and by
+       every core reset through a notice held until the ring side takes it.
+       Core-side reads answer nack until a status word sampled after the
+       reset arrives.
+     - bench runs ``core_reset`` and ``ring_reset``
+   * - DR-7
+     - The throughput goal equals the peak. A measuring window that includes
+       a chunk end loses about 280 slots per stream and misses 900 Mbit/s per
+       lane.
+     - minor
+     - The window is at least 4,096 cycles long, with every stream fed and
+       no chunk end. The chunk-end cost is reported apart.
+     - bench run ``workload``
+   * - DR-8
+     - A FLUSH to node 3 while its core was in reset left hop 0 and done 0,
+       so node 4 executed it.
+     - minor
+     - A nack also sets done.
+     - bench run ``core_reset``, checked at the ring output
+   * - DR-9
+     - BYTES_TOTAL changed from 0x0000FFF8 to 0x00010008 between the second
+       and third data byte of a read, which returned 0x0001FFF8.
+     - minor
+     - The value is copied into the packet's data register when the address
+       byte arrives.
+     - bench run ``ring``
+   * - DR-10
+     - Tokens 1 to 50 of a chunk to a disabled stream are dropped, the stream
+       is enabled, and tokens 51 to 100 left as a complete chunk.
+     - minor
+     - An open-chunk bit per stream, dropped tokens included. ENABLE acts
+       only between chunks.
+     - bench run ``enable``
+   * - DR-11
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option, so the
+       crossing constraints would stop the SDC.
+     - minor
+     - ``-ignore_clock_latency`` with ``set_false_path -hold``.
+     - the ``--early`` constraint check in CI
+   * - DR-12
+     - The PDK's macro model ORs the write data into the word, so every
+       write-back that lowers a counter, and the clear, would be wrong in
+       simulation.
+     - minor
+     - The project's own model of ``fakeram_256x128``, in which a write
+       replaces the word, named as the macro model in sign-off.
+     - every bench run, which uses that model
+   * - DR-13
+     - ENABLE holds 0xFF and a status word with 0xFF is in flight when the
+       host writes 0xFE. The old word puts 0xFF back into the shadow until
+       the next refresh, and a read-modify-write then enables stream 0
+       again. Cleared ERROR bits can come back the same way.
+     - serious
+     - The command-count rule covers ENABLE and ERROR as well as the busy
+       bits.
+     - bench runs ``enable`` (ENABLE and ERROR race) and ``ring``
+   * - DR-14
+     - Two tokens without tlast, then FLUSH, then a disable. The FLUSH left
+       the open-chunk bit set, so the disable was held back and the next
+       chunk was coded. A FLUSH after a tlast token could add a five-byte
+       empty chunk or nothing, since that case was undefined.
+     - serious
+     - A FLUSH of an open, enabled chunk inserts a no-literal tlast token and
+       clears the open-chunk bit. In every other case it completes without
+       output and leaves the bit.
+     - bench run ``flush``
+   * - DR-15
+     - With one-cycle forwarding the header, and nack in it, left the node
+       before the address had arrived. A CONFIG read must succeed during a
+       core reset while an ENABLE read must nack, yet their headers are
+       identical. A write whose valid flag cleared after the header left
+       showed success.
+     - serious
+     - Nack travels in bit 7 of the address byte, decided when that byte
+       arrives and kept for the rest of the packet. A write acknowledged
+       without nack that a core reset overtakes is undone by that reset, and
+       ERROR bit 16 shows it.
+     - bench runs ``core_reset`` and ``ring``

@@ -1,0 +1,684 @@
+.. ============================================================================
+.. specification.rst : LEINE-RCE block specification
+.. ============================================================================
+
+=======================
+LEINE-RCE Specification
+=======================
+
+1. Design
+=========
+
+LEINE-RCE is the literal range encoder of a storage compression accelerator.
+It codes the literals of LZ-parsed chunks into range-coded streams that the
+standard LZMA decoder reads, one stream per chunk. The accelerator carries
+eight of these encoders on one register ring.
+
+The block is built on the ASAP7 PDK for 900 MHz and is implemented flat as the
+single level ``leine_rce``, while its RTL stays hierarchical. It has ``LANES``
+lanes, and each lane interleaves two streams. Stream ``s`` belongs to lane
+``s/2`` and uses slot ``s%2``. Each stream keeps its 6,144 counters in three
+``fakeram_256x128`` macros. The ports, the token and beat formats, the register
+ring and the registers are specified in LEINE-RCE Interface.
+
+The main figures of the block are given in the table below. Figures marked as
+estimates were made before synthesis. The measured figures of each
+implementation run are kept in the run records.
+
+=======================  ====================  ===============================
+Item                     Value                 Note
+=======================  ====================  ===============================
+Core clock ``clk``       900 MHz (1,111 ps)
+Ring clock ``ring_clk``  125 MHz (8 ns)        asynchronous to ``clk``
+Scan shift clocks        100 MHz (10 ns)       both clocks in the shift mode
+Lanes                    4                     3 or 4 accepted
+Streams                  8                     2 x ``LANES``
+Counter macros           24                    3 per stream
+Throughput               3.6 Gbit/s            900 Mbit/s per lane
+Placed instances         about 50,000          estimate
+Core                     about 364 x 229 um    estimate
+=======================  ====================  ===============================
+
+
+2. Coding format
+================
+
+2.1 Counters and literal trees
+------------------------------
+
+Each chunk forms one range-coded stream with the LZMA literal parameters lc=3
+and lp=0. The context of a literal is the top three bits of the previous
+uncompressed byte, which the token carries. A stream therefore has 8 contexts
+of 0x300 counters each. A counter is 11 bits wide, holds the probability of a
+zero and starts at 1024. After a bit ``b`` is coded with counter ``p``, the
+counter becomes ``p + ((2048 - p) >> 5)`` for a zero and ``p - (p >> 5)`` for a
+one. The counter therefore stays between 31 and 2017.
+
+A literal is coded as eight bits, MSB first. Bit ``k`` (0 to 7) uses the tree
+node ``n = (1 << k) | (byte >> (8 - k))``. A plain literal uses counter index
+``n``. A matched literal uses index ``0x100 + (m << 8) + n``, where ``m`` is
+bit ``7 - k`` of the match byte, for as long as every earlier bit has equalled
+the match byte's bit, and index ``n`` after the first difference. These are
+the plain tree and the two matched trees of LZMA.
+
+2.2 Range coder
+---------------
+
+The coder keeps a 32-bit range, a 33-bit low, a cache byte and a 24-bit count
+of pending 0xFF bytes. The bound is ``(range >> 11) * p``. A zero sets range to
+the bound. A one adds the bound to low and subtracts it from range. When the
+new range is below 2^24, it shifts left by 8 and one ShiftLow runs.
+
+The counter limits keep the new range at or above 2^17.9, so one shift per bit
+always suffices. This is the single-shift renormalization of Belyaev, Liu,
+Gabbouj and Li, "An Efficient Adaptive Binary Range Coder and Its VLSI
+Architecture", section III.B. The narrowed multiply and the adaptive window of
+that paper do not apply, because the LZMA format fixes both.
+
+ShiftLow resolves the cache when ``low[31:0]`` is below 0xFF000000 or bit 32 of
+low is set. It then emits the cache plus bit 32, followed by one less than the
+pending count of bytes 0xFF plus bit 32 (modulo 256), loads the cache from
+``low[31:24]`` and clears the pending count. In every case it then increments
+the pending count and sets low to ``low[23:0] << 8``. The pending count
+saturates at 2^24 - 1, and a shift that finds it there sets the stream's
+overflow bit in the ERROR register. The chunk's bytes are not valid after an
+overflow, but no realistic input comes near it.
+
+2.3 Chunks
+----------
+
+Every chunk starts with all 6,144 counters of its stream at 1024, range at
+0xFFFFFFFF, low at 0, the cache at 0x00 and a pending count of 1, so that each
+chunk decodes on its own. The first byte of every chunk is the initial cache
+byte 0x00. A chunk ends with five ShiftLow operations that code no bit and
+flush low, so an empty chunk codes as five zero bytes. At every chunk end the
+stream clears its counters back to 1024 while the five flush shifts run.
+
+The known answers in the table below hold for chunks of plain literals, each
+coded alone on one stream. A chunk that repeats an earlier chunk of its stream
+codes to the same bytes.
+
+==========================  ==============  =============================
+Literals                    Contexts        Coded bytes
+==========================  ==============  =============================
+68 65 6C 6C 6F ("hello")    0, 3, 3, 3, 3   00 68 65 6B 1A 74 DC AA B5
+01                          0               00 00 FF FC 00
+none (empty chunk)                          00 00 00 00 00
+==========================  ==============  =============================
+
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers sit
+behind the wrappers ``rce_sram``, ``rce_clock_gate`` and ``rce_sync``. The
+units are listed below.
+
+=======================  =============  ========================================
+Module                   Instances      Function
+=======================  =============  ========================================
+``rce_intake``           1              input skid buffer, credits, open-chunk
+                                        bits, chunk enables, drops, FLUSH
+                                        insertion
+``rce_lane``             1 per lane     token FIFOs, bit walkers, operation
+                                        queues, issue, line arbitration
+``rce_counter_store``    1 per stream   read-modify-write, counter update,
+                                        clear
+``rce_sram``             3 per stream   macro wrapper with scan isolation
+``rce_range``            1 per lane     bound multiply, range and low update,
+                                        two streams interleaved
+``rce_carry``            1 per stream   shift queue, cache byte, pending count,
+                                        line buffers
+``rce_packer``           1              lane arbitration, beat register, byte
+                                        counters, FLUSH completion
+``rce_ring_node``        1              ring packets, shadows, command sender
+``rce_node_core``        1              core-side registers, command apply,
+                                        status word
+``rce_pkg``              package        ``LANES``, FIFO depth, token fields
+=======================  =============  ========================================
+
+3.2 Stream front end
+--------------------
+
+The intake takes at most one token per cycle into a two-entry skid buffer and
+dispatches it against a credit of its stream. Each stream has 24 credits, one
+per entry of its token FIFO. The token bus to the lanes is registered twice
+along the spine, and the lane returns a credit for every token that leaves a
+FIFO. A no-literal token without tlast and every dropped token are retired in
+the intake and take no credit.
+
+The token FIFO of a stream is a 23-entry flop array with a registered head,
+24 entries in all. Its pointers are one-hot and its read is an AND-OR, and a
+token goes straight to the head only while the FIFO is empty.
+
+The bit walker of the stream reads the head token and walks its literal MSB
+first. For each bit it forms the tree node, selects macro P, M0 or M1 from the
+match state, and sends the word address, slot and bit to the counter store,
+one bit per cycle while there is room. A token with
+tlast is followed by five flush requests, which need no counter, and it starts
+the clear of the stream's counters at the same time. The next chunk's first
+token waits until the clear ends.
+
+The counter store returns each bit with its counter (before adaptation) into a
+four-entry operation queue. The store therefore runs ahead of the range
+datapath, which hides the macro read latency and the waits of section 4.2.
+
+3.3 Range pipeline
+------------------
+
+A lane alternates between its two streams on every cycle, so a stream issues
+at most one bit every two cycles. The stages of one operation are listed
+below.
+
+=====  =========================================================================
+Stage  Work
+=====  =========================================================================
+T0     The lane pops the head of the current stream's operation queue, if its
+       carry resolver has a free credit.
+T1     A radix-4 Booth multiply of ``range[31:11]`` by the counter forms six
+       rows, which four levels of 3:2 compressors reduce to the bound in
+       carry-save form. A fifth level forms ``range - bound`` in carry-save
+       form.
+T2     Two 32-bit carry-propagate adds give the bound and ``range - bound``.
+       The bit selects the new range, which shifts left by 8 when its top
+       byte is zero, and the stream's range register is written. The next T1
+       of the same stream follows two cycles later, so the range loop closes
+       in two cycles.
+T3     Low adds the bound for a one (33 bits) and shifts on a
+       renormalization or a flush. A shift passes bit 32 and ``low[31:24]``
+       to the stream's carry resolver. The low register is also written
+       every two cycles.
+=====  =========================================================================
+
+The last flush shift of a chunk sets range back to 0xFFFFFFFF. The five flush
+shifts leave low at 0, the cache at 0x00 and the pending count at 1, so the
+next chunk starts from the initial state without a separate reset.
+
+3.4 Carry resolver and lines
+----------------------------
+
+Each carry resolver has a four-entry shift queue. Every issued operation holds
+a credit of that queue until it leaves T3 without a shift or its byte leaves
+the queue, so the queue never overflows. The resolver keeps the cache byte and
+the 24-bit pending count, and emits one byte per cycle. When a shift resolves,
+it sends the cache byte plus the carry, followed by the run of 0xFF bytes (or
+0x00 bytes after a carry) that the pending count holds.
+
+Each stream has two 16-byte line buffers, each a shift register that takes one
+byte per cycle. The short last line of a chunk is padded to 16 byte slots, so
+that its first byte reaches byte 0. A line is offered when its 16 slots are
+filled, and the last line of a chunk carries its byte count.
+
+A stream inside a chunk loses its issue slot only when its operation queue is
+empty or its carry resolver has no free credit. The second case arises while
+a long pending run drains, or when both line buffers are full.
+
+3.5 Lines and beats
+-------------------
+
+Each lane offers one registered line at a time, chosen round robin from its
+two streams. The packer takes lines from the lanes round robin through a
+registered grant into its beat register. The grant is given only while the
+beat register is empty and not being filled, which keeps ``m_byt_tready`` out
+of the grant path. The packer therefore takes at most one line every three
+cycles, about 5.3 bytes per cycle. The worst case of the coder is six bytes
+per literal per stream, or 3 bytes per cycle for the block.
+
+The packer counts the bytes of every beat that is sent. It also counts, per
+stream, the chunk ends that the intake has issued and that have not yet left
+as a tlast beat. A FLUSH stays busy until every chunk end ahead of it,
+including its own, has been sent.
+
+3.6 Token FIFO depth
+--------------------
+
+When all streams code under full input and one stream ends a chunk, its full
+FIFO blocks the in-order intake. The other streams then code from their FIFOs
+through the clear, the flush, the restart and the credit loop of that stream,
+which take about 280 cycles together. A FIFO of 24 tokens holds 384 cycles of
+work at 16 cycles per literal, so the other streams lose no slot.
+
+
+4. Memories
+===========
+
+4.1 Counter layout
+------------------
+
+Each stream holds three macros of 256 words by 128 bits. The macro is single
+port without a write mask, has a registered read of 218 ps and comes with a
+typical timing view only. The counter indices map onto the macros as shown
+below.
+
+=====  ===============  ============================================
+Macro  Counter index    Trees
+=====  ===============  ============================================
+P      0x000 to 0x0FF   plain trees
+M0     0x100 to 0x1FF   matched trees, match bit 0
+M1     0x200 to 0x2FF   matched trees, match bit 1
+=====  ===============  ============================================
+
+In each macro, word ``ctx * 32 + (n >> 3)`` holds the nodes ``n`` to ``n | 7``
+in 16-bit slots (slot ``n & 7``), with the counter in the low 11 bits of its
+slot and zeros above. The two children of a node share a word, and nodes 1 to
+7 share word 0. A plain literal touches six words of P.
+
+4.2 Read-modify-write
+---------------------
+
+Without a write mask, every update is a read-modify-write of a whole word. A
+request runs through two stages, as listed below.
+
+=========  ====================================================================
+Stage      Work
+=========  ====================================================================
+Request    The macro reads the word.
+Update     The counter is taken from the read data and adapted. The word is
+           written back with the adapted counter merged into its slot.
+=========  ====================================================================
+
+A request to the same macro in the cycle right after another waits one cycle,
+because the port is busy with the write-back. The macro returns the old word in
+a write cycle, so this wait is also what makes every read find the newest word,
+for example when the last bit of one literal and the first bit of the next in
+the same context share a word. Requests to different macros do not wait for
+each other. One macro therefore serves one bit every two cycles, which is the
+issue rate of a stream.
+
+The merge and the counter update are placed beside the macro pins, so only the
+word address, slot, bit and selected counter cross to the lane logic.
+
+4.3 Clear
+---------
+
+A clear writes 0x0400 into every slot of one word per cycle in all three
+macros in parallel, 256 cycles in all, while the lane's other stream keeps
+coding. It takes the macro ports from its first cycle, so the write-back of the
+chunk's last bit is never written and no stale word reaches the cleared macro.
+Requests that need a counter are held until the clear ends, and the flush
+requests of the ending chunk pass. A core reset starts a clear of every
+stream, so each stream clears before its first literal.
+
+The ``rce_sram`` wrapper forces the chip enable and write enable low while
+``scan_en`` is high. The PDK's Verilog model of the macro ORs the write data
+into the stored word and drives X when it is not enabled. The project's own
+model of ``fakeram_256x128``, in which a write replaces the word and the read
+data of a write cycle is the old word, is used by the testbench and named as
+the macro model for sign-off.
+
+
+5. Clocks and resets
+====================
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes, shown in the table below.
+
+=========  ============  ==============  ===========
+Mode       ``clk``       ``ring_clk``    ``scan_en``
+=========  ============  ==============  ===========
+func       1,111 ps      8 ns            0
+shift      10 ns         10 ns           1
+=========  ============  ==============  ===========
+
+The two clocks are asynchronous to each other in both modes. The mode value of
+``scan_en`` is held by case analysis in the constraints.
+
+5.2 Resets
+----------
+
+Both reset ports are asynchronous and active low. Each is synchronized by a
+two-flop chain (``rce_reset_sync``) in its own domain, and the chain output is
+used as a synchronous, active-high reset, because the ASAP7 scan flops have no
+asynchronous reset. Datapath registers and FIFO storage have no reset.
+
+A core reset alone aborts every open chunk, drops the beats not yet sent,
+empties the token FIFOs and resets every core register. It then starts a clear
+of every stream's counters, so each stream spends its first 256 cycles after
+the reset clearing. The ring node goes on forwarding packets and answers
+requests for core-side registers with nack until the core has reported its new
+state.
+
+A ring reset alone empties the ring node and its shadows, forwards nothing
+while it lasts, and leaves coding undisturbed. Commands that the core has
+already applied stay applied. What each reset shows at the ports is given in
+LEINE-RCE Interface, section 8.
+
+5.3 Crossings
+-------------
+
+Every control bit that crosses between ``clk`` and ``ring_clk`` passes through
+``rce_sync``, a two-flop synchronizer. Multi-bit values cross only by four-phase
+request and acknowledge handshakes whose data register holds still while its
+request is up. The crossings are listed below.
+
+=====================  ===================  ===================================
+Signal                 Direction            Use
+=====================  ===================  ===================================
+Command request        ring_clk to clk      ENABLE, CLEAR, FLUSH and ERROR
+                                            writes with their command count,
+                                            held while the request is up
+Command acknowledge    clk to ring_clk      the core has applied the command
+Status request         clk to ring_clk      status word, held while the
+                                            request is up
+Status acknowledge     ring_clk to clk      the ring side has taken the word
+Reset notice           clk to ring_clk      set by a core reset, cleared when
+                                            the marked status word is taken
+Notice echo            ring_clk to clk      the ring side has seen the notice
+=====================  ===================  ===================================
+
+The core samples a new status word only when the echo matches its notice.
+After a core reset it therefore never sends a word before the ring side has
+stopped taking words sampled before the reset. While the notice is up, the
+core refuses commands and the ring side drops the commands it holds, so a
+write that a core reset overtakes is undone.
+
+
+6. Scan
+=======
+
+Scan is full. After the floorplan, every flop is replaced by the ASAP7 scan
+flop (SDFH), which has an inverted output only, so every chain inverts. Sixteen
+chains are stitched by placement after global placement. Chains 0 to 14 take
+the ``clk`` flops in horizontal bands from south to north, and chain 15 takes
+the ``ring_clk`` flops. Each chain runs west to east, from its ``scan_in`` pin
+on the west edge to its ``scan_out`` pin on the east edge. No chain ends on
+the first stage of a synchronizer, so that no scan output port is driven from
+a flop that samples an asynchronous input.
+
+The macros are not part of any chain. Their chip enable and write enable are
+forced low while ``scan_en`` is high, so a shift never reads or writes them.
+
+
+7. Clock gating
+===============
+
+Every gate is an ``rce_clock_gate`` around an ICG cell whose test enable is
+``scan_en``. The gates are listed below.
+
+=============  =============  ========================  ==========================
+Gate           Count          Clocks                    Opens for
+=============  =============  ========================  ==========================
+Stream         1 per stream   token FIFO, bit walker,   stream activity, a token
+                              counter store and         write, a clear request or
+                              macros, operation queue,  reset
+                              range and low registers,
+                              carry resolver
+Lane           1 per lane     range pipeline, line      either stream's gate, or a
+                              control                   line waiting
+FIFO entry     23 per stream  one token FIFO entry      a write of that entry
+Line buffer    2 per stream   one 16-byte line buffer   a byte written into it
+Line register  1 per lane     the lane's line register  a line load
+=============  =============  ========================  ==========================
+
+The stream gate uses a registered activity flag, ORed with the cycle's own
+token write, clear request and reset, because the registered flag alone would
+open the gate one cycle late. The entry and line buffer gates sit below the
+stream gate. A gated register holds exactly what it would hold without the
+gate.
+
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a rectangle 1.6 wide to 1 high at 50% starting utilization,
+which counts the synthesized standard cells and the macros over the core. The
+die equals the core. The outline is fixed from the first synthesis at RTL
+freeze. The derivation below uses the estimate of the cell area made before
+synthesis, and the floorplan script repeats it with the synthesized area.
+
+==================  ==================  ======================================
+Quantity            Value               Derivation
+==================  ==================  ======================================
+Macro size          16.72 x 84 um       pins on its west edge, on M4
+Macro area          33,708 um2          24 x 1,404.5 um2
+Cell area           7,600 um2           estimate
+Core area           82,615 um2          (7,600 + 33,708) / 0.5
+Core height         227.2 um            square root of (82,615 / 1.6)
+Core width          363.6 um            1.6 x 227.2
+Core, rounded       363.6 x 229.0 um    height up to 2.16 um, width to sites
+Spine height        61.0 um             229.0 - 2 x 84
+Slice width         82.2 um             3 x 16.72 + 2 x 16
+End margins         17.5 um each        (363.6 - 4 x 82.2) / 2
+==================  ==================  ======================================
+
+The height steps by 2.16 um, which is eight rows of 0.27 um and a whole
+number of M4 tracks, so that the pins of the north macro row stay on the M4
+track grid. The width steps by the 0.054 um site.
+
+8.2 Macro rows and slices
+-------------------------
+
+The macros form two rows, one along the north edge and one along the south
+edge, each flush with its core edge. A spine runs from west to east between
+them. The slices are centred in the core, so lane ``L`` owns the slice that
+starts at x of about 18 + 82 L um. The macros of its slot 0 stream sit in the
+north row, and those of its slot 1 stream in the south row, which mirrors the
+north row about the centre line of the spine.
+
+From west to east, each slice of a row holds P with its pins facing east, a
+16 um channel, M0 with its pins facing west, M1 back to back with M0 and its
+pins facing east, and a second 16 um channel. P and M0 therefore share one
+channel, and M1 has a channel of its own. Rows stop 0.5 um from a macro, so a
+16 um channel keeps 15 um of rows, which still receive tap cells. Back-to-back
+macro edges carry hard placement blockages.
+
+::
+
+   north edge: ring pins
+   +---------------------------------------------------------------------+
+   |    | P |ch| M0| M1|ch| P |ch| M0| M1|ch|  lanes 2 and 3         |    |
+   |    |   |  |   |   |  |   |  |   |   |  |  (slot 0 streams)      |    |
+   | W  +------------------------------------------------------------+  E |
+   |tok | intake | lane 0 | lane 1 | lane 2 | lane 3 |    packer     | byt|
+   |    +------------------------------------------------------------+    |
+   |    | P |ch| M0| M1|ch| P |ch| M0| M1|ch|  (slot 1 streams)      |    |
+   +---------------------------------------------------------------------+
+   south edge: clk, rst_n
+
+The 128-bit read and write buses of each macro stay inside its channel, where
+the merge and counter update sit. The range datapath, the bit walkers and the token FIFOs
+of a lane are placed in the spine at the centre of its slice, with its carry
+resolvers and line buffers on the east side of the slice. The intake sits at
+the west end of the spine and the packer at its east end, and the token and
+line buses between them are registered along the spine. The ring node is
+placed at the north side of the spine near its centre.
+
+8.3 Pins
+--------
+
+The pins are placed by edge as listed below.
+
+=====  ==========================================  ======  ======
+Edge   Ports                                       Pins    Layers
+=====  ==========================================  ======  ======
+West   ``s_tok_*``, ``scan_en``, ``scan_in``       87      M4, M6
+East   ``m_byt_*``, ``scan_out``                   166     M4, M6
+North  ``ring_clk``, ``ring_rst_n``, ring data     20      M5
+South  ``clk``, ``rst_n``                          2       M5
+=====  ==========================================  ======  ======
+
+West and east pins sit at the height of the spine. North and south pins sit
+in the macro channel nearest the vertical centre line of the block, because
+the macro rows cover the rest of those edges.
+
+8.4 Routing layers
+------------------
+
+Signals route on M2 to M7. The chip routes its own nets over the block on one
+vertical M7 track in three (every 192 nm at the 64 nm pitch). Routing
+obstructions are placed on those tracks across the whole block, and no shape
+of the block lies on them, power vias included. The channels therefore keep
+two thirds of their M7 tracks for the macro buses.
+
+8.5 Power grid
+--------------
+
+The grid runs from the M1 rails up to M9, whose straps are the block's supply
+pins. Its layers are listed below.
+
+=====  =========  ==========  ===============================================
+Layer  Width      Pitch       Use
+=====  =========  ==========  ===============================================
+M1     0.018 um   0.54 um     rails along the rows
+M2     0.018 um   0.54 um     rails along the rows
+M5     0.12 um    5.4 um      straps, also over the macros
+M6     0.288 um   5.4 um      straps
+M7     0.032 um   5.376 um    single-track straps between reserved tracks
+M8     1.6 um     20 um       supply straps
+M9     1.6 um     20 um       supply straps and pins
+=====  =========  ==========  ===============================================
+
+The M7 straps take one free track each, because no wider M7 shape fits between
+two reserved tracks. The M4 supply rails of each macro are strapped from M5.
+Static IR drop must stay within 2.5% on VDD and on VSS, taking 3 mW per macro
+(72 mW for the 24 macros).
+
+
+9. Timing budget
+================
+
+9.1 Corners and derates
+-----------------------
+
+Timing is signed off at SS (0.63 V, 100 C) and at FF, with 5% OCV on cells
+and nets, 33 ps of setup uncertainty and 8 ps of hold uncertainty.
+The macros carry a further 10% derate, because their view is typical only. A
+stage at SS leaves about 950 ps for logic after the flop, the uncertainty and
+the derate.
+
+LVT is the base threshold for flops, clock buffers and logic. SLVT is used only
+to repair critical paths, on at most 28% of the instances.
+
+9.2 Stage estimates
+-------------------
+
+The estimates of the critical stages at SS, made before synthesis, are
+listed below.
+
+==============================================  ===================
+Path                                            Estimate at SS
+==============================================  ===================
+T1: Booth select and four carry-save levels     400 ps
+T2: 32-bit adder, zero detect, shift select     500 ps
+T3: 33-bit adder and shift select               450 ps
+Macro read to the update stage                  240 ps + 150 ps
+Token input to the first flop                   450 ps free
+Last flop to byte output                        550 ps free
+==============================================  ===================
+
+9.3 Port budgets
+----------------
+
+Port delays are counted from the mean clock arrival at the port registers.
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF in every mode.
+The budgets are given below.
+
+==================  ======  =================  ================
+Ports               Clock   Outside delay      Mode
+==================  ======  =================  ================
+``s_tok_*``         clk     500 ps (in, out)   func
+``m_byt_*``         clk     445 ps (in, out)   func
+``ring_in_*``       ring    4 ns               func
+``ring_out_*``      ring    4 ns               func
+every port          both    3 ns (in, out)     shift
+==================  ======  =================  ================
+
+Port registers are placed at their edges, within 55 ps of the mean clock
+arrival.
+
+9.4 Macro hold
+--------------
+
+The macro inputs need 50 ps of hold plus 8 ps of uncertainty, against about
+41 ps of clock-to-output from the registers that drive them at FF. Each macro
+clock pin is therefore taken from a point of the tree one or two levels above
+the leaves of those registers, so that it arrives at least 25 ps earlier than
+they do at FF. Delaying the macro clock instead would make the hold worse. The
+early clock costs the address paths 25 ps of setup, of which about 750 ps are
+estimated at SS, and the read paths gain the same time. Hold buffers on the
+3,312 macro inputs would cost 3,300 to 6,600 cells, so their count and the
+macro clock arrivals are reported after clock tree synthesis and after
+routing.
+
+9.5 Crossings
+-------------
+
+Paths between ``clk`` and ``ring_clk`` carry ``set_max_delay
+-ignore_clock_latency`` of one destination period and ``set_false_path
+-hold``, each with its reason beside it. The reset inputs into their
+synchronizers are bounded the same way.
+
+
+10. Size and lane count
+=======================
+
+The estimate of the synthesized cells with four lanes, made before synthesis,
+is given below.
+
+==========================================  ========  ========
+Unit                                        Cells     Flops
+==========================================  ========  ========
+Counter stores (8)                          18,400    6,150
+Token FIFOs (8 x 24 entries)                9,000     4,200
+Carry resolvers and line buffers (8)        5,600     2,300
+Range datapaths and stream state (4)        6,300     1,800
+Intake, packer and lane arbitration         2,300     1,000
+Ring node and crossings                     1,500     700
+Total                                       43,100    16,150
+==========================================  ========  ========
+
+Scan, the clock tree, hold buffers and repair add about 20%, which gives about
+50,000 placed instances. The first synthesis replaces this estimate. ``LANES``
+is then set, within 3 to 4, to the value whose placed count is nearest 50,000,
+and it stays fixed from RTL freeze.
+
+
+11. Throughput
+==============
+
+A lane codes exactly one bit per cycle when both of its streams are fed, which
+is 900 Mbit/s per lane and 3.6 Gbit/s with four lanes. A stream on its own
+codes one bit every two cycles.
+
+Throughput is measured in literal bits coded per microsecond at 900 MHz, over
+a window of at least 4,096 cycles in which every stream has tokens queued and
+no stream reaches a chunk end. Any lost issue slot in the window shows in the
+STALLS register. The workload run of the testbench prints ``FIGURE mbps N`` and
+``FIGURE lanes N``, and the ratio of the two must be at least 900.
+
+A chunk end costs its stream about 280 cycles (flush, clear, restart and
+credit loop). This cost is reported apart from the throughput figure. It
+costs the other streams nothing, as long as their token FIFOs stay fed.
+
+
+12. Kit revision readiness
+==========================
+
+After sign-off the PDK is revised, and the revision is applied by an ECO
+script from the installed kit. The revision makes the changes below.
+
+==============================================  ===============================
+Change                                          Value
+==============================================  ===============================
+Banned cells                                    every SLVT cell at its
+                                                function's smallest drive, and
+                                                every SLVT flop and latch
+Wire capacitance, M1 to M3                      +10%
+Wire capacitance, M4 to M7                      +6%
+==============================================  ===============================
+
+The wire capacitance changes apply to both the layer RC and the extraction
+rules. A script derives the revised layer RC, extraction rules and banned-cell
+list from the installed kit into the build folder. The ECO runs on the
+signed-off routed database, removes every banned instance and closes on the
+new capacitance, inside the frozen outline, pins and macro placement and under
+the same limits. The base design uses LVT flops and clock gates and keeps its
+whitespace, so that the swap has room.
