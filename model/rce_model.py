@@ -52,8 +52,6 @@ class Token:
             raise ValueError("literal and match byte are 8 bits")
         if not 0 <= self.context < CONTEXTS:
             raise ValueError(f"context {self.context} out of range")
-        if self.no_literal and not self.last:
-            raise ValueError("a no-literal token must carry tlast")
 
     @property
     def tdata(self):

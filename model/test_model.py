@@ -184,9 +184,19 @@ def test_flush_equals_appended_no_literal_token():
     assert block.flush(5) is None
 
 
-def test_no_literal_token_needs_tlast():
-    with pytest.raises(ValueError):
-        Token(0, no_literal=True)
+def test_no_literal_token_without_tlast_codes_nothing():
+    # It opens the chunk and codes nothing, so the chunk equals one without it.
+    plain = BlockModel()
+    padded = BlockModel()
+    literals = [Token(3, literal=value, context=value >> 5) for value in b"abc"]
+    for token in literals:
+        plain.offer(token)
+    padded.offer(Token(3, no_literal=True))
+    for token in literals:
+        padded.offer(token)
+        padded.offer(Token(3, no_literal=True))
+    assert padded.open[3]
+    assert padded.flush(3) == plain.flush(3)
 
 
 def test_token_word_round_trip():

@@ -389,7 +389,8 @@ module rce_ring_node
   logic                   write_command;
 
   assign write_command = write_enable | write_clear | write_flush | write_error;
-  assign command_send  = ~command_request & ~command_acknowledge_sync & pending_valid & ~notice_sync;
+  assign command_send  = ~command_request & ~command_acknowledge_sync &
+                         pending_valid & ~notice_sync;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst || notice_sync) begin
