@@ -1,0 +1,140 @@
+# ============================================================================
+# Makefile : LEINE-RCE build targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+.DEFAULT_GOAL := all
+
+.PHONY: all
+all: flow
+
+# ----------------------------------------------------------------------------
+# Implementation flow
+# ----------------------------------------------------------------------------
+# Each stage reruns only when the hash of its inputs changes, so results
+# survive a fresh checkout. The thread count is pinned so that runs repeat.
+NUM_CORES  ?= 8
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD      ?= build/flow
+RESULTS    := $(BUILD)/results/asap7/leine_rce/base
+REPORTS    := $(BUILD)/reports/asap7/leine_rce/base
+STAMPS     := $(BUILD)/stamps
+STAMP      := python3 scripts/stage_stamp.py
+OPENROAD   := openroad -no_init -threads $(NUM_CORES) -exit
+
+DESIGN_JSON ?= design.json
+RTL := $(shell $(STAMP) rtl $(DESIGN_JSON))
+
+# The platform sets DONT_USE_CELLS itself, so it is passed on the command line.
+# DFFHQx4 has no scan twin, and synthesis maps to LVT only.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+COMMON_INPUTS    := $(DESIGN_JSON) flow/config.mk flow/constraints scripts/stage_stamp.py
+SYNTH_INPUTS     := $(COMMON_INPUTS) $(RTL) scripts/cell_count.py
+FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(STAMPS)/synth.sha flow/tcl/plan.tcl flow/tcl/floorplan_size.tcl \
+	flow/tcl/pins.tcl flow/tcl/scan_swap.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl flow/tcl/pdn_finish.tcl
+GPLACE_INPUTS    := $(COMMON_INPUTS) $(STAMPS)/floorplan.sha flow/tcl/scan_stitch.tcl
+PLACE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/gplace.sha flow/tcl/place_repair.tcl flow/tcl/timing_report.tcl
+
+.PHONY: flow synth floorplan gplace place ci-flow flow-checks check-fail-demo placed-image congestion clean-flow
+
+flow: place placed-image congestion
+
+# The tools' versions and a stage's own settings count among its inputs.
+TOOLS = $(shell yosys -V; openroad -version)
+
+# Run one stage unless its stamp matches: $(call stage,NAME,INPUTS,OUTPUT,DONT_USE,ORFS TARGETS)
+define stage
+mkdir -p "$$(readlink -m $(BUILD))"; \
+$(STAMP) check $(STAMPS)/$(1).sha --output $(3) --value "$(4) $(5) $(NUM_CORES) $(TOOLS)" $(2) || { \
+  rm -f $(STAMPS)/$(1).sha && \
+  $(ORFS) DONT_USE_CELLS="$(4)" $(5) && \
+  $(STAMP) write $(STAMPS)/$(1).sha --value "$(4) $(5) $(NUM_CORES) $(TOOLS)" $(2); }
+endef
+
+synth:
+	@$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(SYNTH_DONT_USE),clean_synth do-yosys-canonicalize do-yosys do-1_synth)
+	@python3 scripts/cell_count.py $(REPORTS)/synth_stat.txt > $(REPORTS)/synth_cells.txt
+
+floorplan: synth
+	@$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,$(DONT_USE),clean_floorplan do-floorplan)
+
+gplace: floorplan
+	@$(call stage,gplace,$(GPLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,$(DONT_USE),clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: gplace
+	@$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,$(DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+CHECKS    := $(BUILD)/checks
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+SLOW_LIBS  = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+FLOORPLAN_CHECK = ODB=$(CHECK_ODB) GLOBAL=$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),1,0) SYNTH_STAT=$(REPORTS)/synth_stat.txt FLOW_CONFIG=flow/config.mk \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+flow-checks:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_constraints.py --odb $(CHECK_ODB) --libs "$(SLOW_LIBS)" --threads $(NUM_CORES) \
+	  --folder $(CHECKS) flow/constraints/func.sdc flow/constraints/shift.sdc
+	$(FLOORPLAN_CHECK) 2>&1 | tee $(CHECKS)/check_floorplan.log
+
+ci-flow: gplace
+	$(MAKE) --no-print-directory flow-checks
+	signoff run signoff/leine_rce.toml --early $(CHECK_ODB) --out $(BUILD)/signoff-early
+
+# Each fault put into a copy of the placed design must make its own rule fail.
+FAULTS := macro:channels orient:orientation pin:pins layer:layers blockage:keepouts m7:m7 \
+	strap:m7 chain:scan slvt:slvt util:outline
+
+check-fail-demo:
+	@mkdir -p $(CHECKS)
+	@for pair in $(FAULTS); do \
+	  fault=$${pair%%:*}; rule=$${pair#*:}; log=$(CHECKS)/fault_$$fault.log; \
+	  if BREAK=$$fault $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+	    echo "fault $$fault: the check passed"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$rule:" $$log || { echo "fault $$fault: no failure of rule $$rule"; exit 1; }; \
+	  echo "fault $$fault: $$(grep -m1 "^FAIL $$rule:" $$log)"; \
+	done
+	@printf 'source flow/constraints/func.sdc\nset_false_path -to [get_ports m_byt_tdata_typo]\n' > $(CHECKS)/typo.sdc
+	@printf 'set ::rce_mode func\nsource flow/constraints/clocks.tcl\n' > $(CHECKS)/bare.sdc
+	@for pair in "typo:not found" "bare:constrained in no mode"; do \
+	  fault=$${pair%%:*}; rule=$${pair#*:}; log=$(CHECKS)/fault_$$fault.log; \
+	  if python3 scripts/check_constraints.py --odb $(CHECK_ODB) --libs "$(SLOW_LIBS)" --threads $(NUM_CORES) \
+	    --folder $(CHECKS)/$$fault $(CHECKS)/$$fault.sdc > $$log 2>&1; then \
+	    echo "fault $$fault: the check passed"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL.*$$rule" $$log || { echo "fault $$fault: no failure naming '$$rule'"; exit 1; }; \
+	  echo "fault $$fault: $$(grep -m1 "^FAIL.*$$rule" $$log)"; \
+	done
+
+LEFS = $(shell $(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
+
+placed-image: place
+	rm -f $(REPORTS)/placed.png
+	echo 'read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def' | $(OPENROAD) > /dev/null
+	DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/placed.png LEFS="$(LEFS)" \
+	  klayout -b -r scripts/placed_image.py 2>&1 | grep -v "No mapping" || true
+	@test -s $(REPORTS)/placed.png && echo "placed image: $(REPORTS)/placed.png"
+
+congestion: place
+	ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/3_congestion.rpt \
+	  $(OPENROAD) scripts/congestion.tcl 2>&1 | tee $(REPORTS)/3_congestion.log | grep -A14 "Final congestion report"
+
+clean-flow:
+	rm -rf "$$(readlink -m $(BUILD))"

@@ -1,0 +1,33 @@
+==========
+Run record
+==========
+
+Each row is one run of the flow that decided something. WNS, TNS and hold
+are the flow's own figures at SS (setup) and FF (hold) with ideal clocks
+before the clock tree. Area is the placed standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - R01
+     - 96ccac0
+     - 4
+     - detailed placement
+     - +24.2
+     - 0
+     - +0.2
+     - 0
+     - not run
+     - 44,111
+     - 66,688
