@@ -4,7 +4,7 @@
 package rce_pkg;
 
   // Sizing
-  localparam int LANES      = 4;
+  localparam int LANES      = 3;
   localparam int STREAMS    = 2 * LANES;
   localparam int MAX_STREAMS = 8;
   localparam int FIFO_DEPTH = 24;
