@@ -161,3 +161,45 @@ run is named by its ``+test`` value.
        without nack that a core reset overtakes is undone by that reset, and
        ERROR bit 16 shows it.
      - bench runs ``core_reset`` and ``ring``
+
+2. Changes to the plan
+======================
+
+The changes below were made after the review, while the block was built.
+Each was read against the same failing cases as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 36 16
+
+   * - ID
+     - Change
+     - Reason
+     - Covered by
+   * - CH-1
+     - The counter store keeps no word buffer. Every bit reads its word and
+       writes the merged word back in the next cycle, and a request to the
+       same macro in that cycle waits one cycle. The store runs ahead of the
+       range datapath through a four-entry queue per stream.
+     - A read can never see an older copy than the write-back before it, so
+       the forwarding of the plan is not needed, and a clear has no buffered
+       word to drop. The cost is one macro write per coded bit.
+     - bench runs ``back_to_back``, ``carry_repeat`` and ``workload``
+   * - CH-2
+     - ``LANES`` is 3, so the block holds six streams and 18 macros and codes
+       2.7 Gbit/s.
+     - Run R01 placed 66,688 instances at four lanes. Three lanes come
+       nearest the planned 50,000 placed instances.
+     - run R01, bench run ``workload`` (900 Mbit/s per lane)
+   * - CH-3
+     - Register STALLS (0x06) counts the issue slots that streams lose inside
+       a chunk.
+     - It makes the zero-idle-slot claims of DR-3 and DR-7 visible at the
+       ports.
+     - bench runs ``workload`` and ``all_streams_end``
+   * - CH-4
+     - The packer has one beat register and no skid buffer. It takes a line
+       at most every three cycles (5.3 bytes per cycle).
+     - The lanes produce at most 3 bytes per cycle in the worst case, so the
+       skid buffer bought no throughput for its 138 flops.
+     - bench run ``backpressure``
