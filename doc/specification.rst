@@ -21,9 +21,9 @@ lanes, and each lane interleaves two streams. Stream ``s`` belongs to lane
 ``fakeram_256x128`` macros. The ports, the token and beat formats, the register
 ring and the registers are specified in LEINE-RCE Interface.
 
-The main figures of the block are given in the table below. Figures marked as
-estimates were made before synthesis. The measured figures of each
-implementation run are kept in the run records.
+The main figures of the block are given in the table below. ``LANES`` was
+set to 3 after the first synthesis (section 10). Measured figures name the
+run record that made them.
 
 =======================  ====================  ===============================
 Item                     Value                 Note
@@ -31,12 +31,12 @@ Item                     Value                 Note
 Core clock ``clk``       900 MHz (1,111 ps)
 Ring clock ``ring_clk``  125 MHz (8 ns)        asynchronous to ``clk``
 Scan shift clocks        100 MHz (10 ns)       both clocks in the shift mode
-Lanes                    4                     3 or 4 accepted
-Streams                  8                     2 x ``LANES``
-Counter macros           24                    3 per stream
-Throughput               3.6 Gbit/s            900 Mbit/s per lane
-Placed instances         about 50,000          estimate
-Core                     about 364 x 229 um    estimate
+Lanes                    3                     3 or 4 accepted
+Streams                  6                     2 x ``LANES``
+Counter macros           18                    3 per stream
+Throughput               2.7 Gbit/s            900 Mbit/s per lane
+Placed instances         52,651                run R02, before the clock tree
+Core                     321.408 x 200.88 um   run R02
 =======================  ====================  ===============================
 
 
@@ -430,23 +430,23 @@ gate.
 
 The outline is a rectangle 1.6 wide to 1 high at 50% starting utilization,
 which counts the synthesized standard cells and the macros over the core. The
-die equals the core. The outline is fixed from the first synthesis at RTL
-freeze. The derivation below uses the estimate of the cell area made before
-synthesis, and the floorplan script repeats it with the synthesized area.
+outline is fixed from the synthesis at RTL freeze. The floorplan script
+derives it from the synthesized area as shown below, with the figures of run
+R02 (three lanes).
 
 ==================  ==================  ======================================
 Quantity            Value               Derivation
 ==================  ==================  ======================================
 Macro size          16.72 x 84 um       pins on its west edge, on M4
-Macro area          33,708 um2          24 x 1,404.5 um2
-Cell area           7,600 um2           estimate
-Core area           82,615 um2          (7,600 + 33,708) / 0.5
-Core height         227.2 um            square root of (82,615 / 1.6)
-Core width          363.6 um            1.6 x 227.2
-Core, rounded       363.6 x 229.0 um    height up to 2.16 um, width to sites
-Spine height        61.0 um             229.0 - 2 x 84
+Macro area          25,281 um2          18 x 1,404.5 um2
+Cell area           7,323 um2           synthesized, run R02
+Core area           65,207 um2          (7,323 + 25,281) / 0.5
+Core, ideal         323.0 x 201.9 um    height square root of (65,207 / 1.6)
+Core, rounded       321.408 x 200.88    93 steps of 2.16 um high, 1.6 wide
+Utilization         50.5%               after rounding
+Spine height        32.9 um             200.88 - 2 x 84
 Slice width         82.2 um             3 x 16.72 + 2 x 16
-End margins         17.5 um each        (363.6 - 4 x 82.2) / 2
+Die                 328.32 x 205.2 um   core plus a margin for the edge rails
 ==================  ==================  ======================================
 
 The height steps by 2.16 um, which is eight rows of 0.27 um and a whole
@@ -459,9 +459,9 @@ track grid. The width steps by the 0.054 um site.
 The macros form two rows, one along the north edge and one along the south
 edge, each flush with its core edge. A spine runs from west to east between
 them. The slices are centred in the core, so lane ``L`` owns the slice that
-starts at x of about 18 + 82 L um. The macros of its slot 0 stream sit in the
-north row, and those of its slot 1 stream in the south row, which mirrors the
-north row about the centre line of the spine.
+starts about 41 + 82 L um from the west die edge (run R02). The macros of its
+slot 0 stream sit in the north row, and those of its slot 1 stream in the
+south row, which mirrors the north row about the centre line of the spine.
 
 From west to east, each slice of a row holds P with its pins facing east, a
 16 um channel, M0 with its pins facing west, M1 back to back with M0 and its
@@ -474,12 +474,12 @@ macro edges carry hard placement blockages.
 
    north edge: ring pins
    +---------------------------------------------------------------------+
-   |    | P |ch| M0| M1|ch| P |ch| M0| M1|ch|  lanes 2 and 3         |    |
-   |    |   |  |   |   |  |   |  |   |   |  |  (slot 0 streams)      |    |
+   |    | P |ch| M0| M1|ch| P |ch| M0| M1|ch| P |ch| M0| M1|ch|        |    |
+   |    |   |  |   |   |  |   |  |   |   |  |   |  |   |   |  |        |    |
    | W  +------------------------------------------------------------+  E |
-   |tok | intake | lane 0 | lane 1 | lane 2 | lane 3 |    packer     | byt|
+   |tok | intake |   lane 0    |    lane 1    |    lane 2   | packer  | byt|
    |    +------------------------------------------------------------+    |
-   |    | P |ch| M0| M1|ch| P |ch| M0| M1|ch|  (slot 1 streams)      |    |
+   |    | P |ch| M0| M1|ch| P |ch| M0| M1|ch| P |ch| M0| M1|ch|        |    |
    +---------------------------------------------------------------------+
    south edge: clk, rst_n
 
@@ -539,7 +539,7 @@ M9     1.6 um     20 um       supply straps and pins
 The M7 straps take one free track each, because no wider M7 shape fits between
 two reserved tracks. The M4 supply rails of each macro are strapped from M5.
 Static IR drop must stay within 2.5% on VDD and on VSS, taking 3 mW per macro
-(72 mW for the 24 macros).
+(54 mW for the 18 macros).
 
 
 9. Timing budget
@@ -604,7 +604,8 @@ the leaves of those registers, so that it arrives at least 25 ps earlier than
 they do at FF. Delaying the macro clock instead would make the hold worse. The
 early clock costs the address paths 25 ps of setup, of which about 750 ps are
 estimated at SS, and the read paths gain the same time. Hold buffers on the
-3,312 macro inputs would cost 3,300 to 6,600 cells, so their count and the
+2,484 macro inputs (138 on each of the 18 macros) would cost 2,500 to 5,000
+cells, so their count and the
 macro clock arrivals are reported after clock tree synthesis and after
 routing.
 
@@ -620,8 +621,8 @@ synchronizers are bounded the same way.
 10. Size and lane count
 =======================
 
-The estimate of the synthesized cells with four lanes, made before synthesis,
-is given below.
+The plan's estimate of the synthesized cells with four lanes, made before
+synthesis, is given below.
 
 ==========================================  ========  ========
 Unit                                        Cells     Flops
@@ -635,17 +636,31 @@ Ring node and crossings                     1,500     700
 Total                                       43,100    16,150
 ==========================================  ========  ========
 
-Scan, the clock tree, hold buffers and repair add about 20%, which gives about
-50,000 placed instances. The first synthesis replaces this estimate. ``LANES``
-is then set, within 3 to 4, to the value whose placed count is nearest 50,000,
-and it stays fixed from RTL freeze.
+Scan, the clock tree, hold buffers and repair were expected to add about 20%,
+which gives about 50,000 placed instances. ``LANES`` is set, within 3 to 4, to
+the value whose placed count is nearest 50,000, and it stays fixed from RTL
+freeze. The measured counts are given below.
+
+===========================  ===========  ===========  ========================
+Figure                       4 lanes      3 lanes      Source
+===========================  ===========  ===========  ========================
+Synthesized cells            70,988       55,778       flow synthesis report
+of which buffers             7,481        5,776        removed at the floorplan
+Flops                        13,096       10,242       flow synthesis report
+Placed instances             66,688       52,651       runs R01 and R02
+===========================  ===========  ===========  ========================
+
+The synthesized netlist is 1.6 times the estimate, mainly because every
+counter update is a read-modify-write of a whole 128-bit word at the macro
+pins and the byte counters are full 32-bit registers. Three lanes give the
+placed count nearest 50,000, so ``LANES`` is 3.
 
 
 11. Throughput
 ==============
 
 A lane codes exactly one bit per cycle when both of its streams are fed, which
-is 900 Mbit/s per lane and 3.6 Gbit/s with four lanes. A stream on its own
+is 900 Mbit/s per lane and 2.7 Gbit/s with three lanes. A stream on its own
 codes one bit every two cycles.
 
 Throughput is measured in literal bits coded per microsecond at 900 MHz, over
