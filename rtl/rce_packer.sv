@@ -127,6 +127,8 @@ module rce_packer
   end
 
   // The grant alone loads the register, since a granted lane holds its line.
+  // The sideband bits are reset too, so that no control output is unknown
+  // after reset. The data bits are left without one.
   always_ff @(posedge clk) begin
     if (line_ready != '0) begin
       out_beat    <= incoming;
@@ -136,6 +138,9 @@ module rce_packer
     end
     if (rst) begin
       out_beat.valid <= 1'b0;
+      out_beat.last  <= 1'b0;
+      out_beat.dest  <= '0;
+      m_byt_tkeep    <= '0;
     end
   end
 
