@@ -286,9 +286,12 @@ BYTES_TOTAL    [31:0]     coded bytes of stream (address - 0x18) sent since
 
 An ERROR bit written with 1 is cleared. An event in the same cycle as the
 clear of its bit sets the bit. A stream is inside a chunk, for STALLS, from
-its chunk's first coded bit to the last bit of the chunk's last literal.
-Flushes, clears and waiting for a chunk's first token do not count as lost
-slots.
+its chunk's first coded bit until the token that ends the chunk (a literal or
+no-literal token with ``s_tok_tlast``, or the token that a FLUSH inserts)
+reaches the stream. A literal is known to be the last only when that token
+arrives, so a wait between the last literal and a later closing token or
+FLUSH counts as lost slots. The flush shifts, the clear and the wait for a
+chunk's first token do not.
 
 After a core reset, STATUS shows every present stream's counters clearing for
 256 ``clk`` cycles, and its chunk-enabled field equals ENABLE. Its reset value

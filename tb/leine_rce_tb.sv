@@ -502,11 +502,22 @@ module leine_rce_tb;
   realtime      pkt_addr_time [PACKETS];
   realtime      pkt_header_time [PACKETS];
 
+  // The node stays in reset up to the second ring_clk edge that samples
+  // ring_rst_n high and then needs an idle cycle, counted from the third
+  // edge. A packet whose header is driven in the three cycles from the
+  // release is therefore dropped whole, and every later one is served.
+  localparam int RING_RELEASE_DROP = 3;
+
   function automatic bit ring_drop_allowed(int slot);
     if (!ring_rst_n) begin
       return 1'b1;
     end
-    return drive_rcycle >= ring_fall_rcycle && pkt_rcycle[slot] <= ring_rise_rcycle + 3;
+    return drive_rcycle >= ring_fall_rcycle && pkt_rcycle[slot] < ring_rise_rcycle + RING_RELEASE_DROP;
+  endfunction
+
+  function automatic bit ring_drop_required(int slot);
+    return ring_rst_n && ring_rise_rcycle > ring_fall_rcycle && pkt_rcycle[slot] >= ring_fall_rcycle + 4
+           && pkt_rcycle[slot] < ring_rise_rcycle + RING_RELEASE_DROP;
   endfunction
 
   function automatic void ring_check_output();
@@ -532,6 +543,10 @@ module leine_rce_tb;
                              drive_packet, drive_position, drive_data));
       end
       pkt_dropped[slot] = 1'b1;
+    end else if (ring_drop_required(slot)) begin
+      check_fail($sformatf("ring packet %0d: byte %0d forwarded, but its header came %0d cycles after the ring reset release",
+                           drive_packet, drive_position, pkt_rcycle[slot] - ring_rise_rcycle));
+      pkt_forwarded[slot]++;
     end else if (pkt_dropped[slot]) begin
       check_fail($sformatf("ring packet %0d: byte %0d forwarded after an earlier byte was dropped",
                            drive_packet, drive_position));
@@ -1410,7 +1425,191 @@ module leine_rce_tb;
       end
       $display("all_streams_end: STALLS %0d before and after, intake held up to %0d cycles after stream 0's chunk end",
                stalls_before, longest_gap);
+      stall_checks();
       expect_error_clean("ERROR after all_streams_end");
+    endtask
+
+    // ========================================================================
+    // Lost issue slots
+    // ========================================================================
+    // Read at rest, with no stream inside a chunk and the shadows refreshed,
+    // so that the value is exact
+    task stalls_at_rest(output logic [31:0] value);
+      wait_drained();
+      ring_cycles(SHADOW_LAG + 1);
+      read_ok(REG_STALLS, value);
+    endtask
+
+    task expect_stalls(input logic [31:0] start_value, input longint low, input longint high,
+                       input string what, output logic [31:0] end_value);
+      longint grown;
+
+      stalls_at_rest(end_value);
+      grown = longint'(end_value - start_value);
+      if (grown < low || grown > high) begin
+        check_fail($sformatf("STALLS grew by %0d %s, expected %0d to %0d", grown, what, low, high));
+      end
+      $display("stalls: %0d lost slots %s (expected %0d to %0d)", grown, what, low, high);
+    endtask
+
+    // Plain literals that code to exactly `bytes` bytes ahead of the flush,
+    // followed by five flush shifts of one byte each
+    function void gen_sized_chunk(int stream, int bytes);
+      literal_coder probe;
+      logic [31:0]  words [$];
+      logic [31:0]  word;
+      logic [7:0]   previous;
+      int           size;
+      bit           single;
+
+      probe = new();
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        probe.bytes.delete();
+        probe.start();
+        words.delete();
+        previous = 8'h00;
+        while (probe.bytes.size() < bytes) begin
+          word = literal_word(stream, previous, 0);
+          previous = word[7:0];
+          probe.code_literal(word[20:0]);
+          words.push_back(word);
+        end
+        single = (probe.bytes.size() == bytes);
+        for (int shift = 0; shift < FLUSH_SHIFTS && single; shift++) begin
+          size = probe.bytes.size();
+          probe.shift_low();
+          single = (probe.bytes.size() == size + 1);
+        end
+        if (single) begin
+          word = words.pop_back();
+          word[21] = 1'b1;
+          words.push_back(word);
+          foreach (words[index]) begin
+            gen_q[stream].push_back(words[index]);
+          end
+          return;
+        end
+      end
+      fatal($sformatf("no chunk of plain literals codes to %0d bytes ahead of a flush of single bytes", bytes));
+    endfunction
+
+    // Two literals of one chunk accepted some cycles apart on a lone stream.
+    // Each literal enters an idle stream and takes the same path to its first
+    // bit, so the slots lost between them are (spacing - 16) / 2, within one
+    // for the lane's slot phase.
+    task stalls_gap(int stream, int gap);
+      logic [31:0] start_value;
+      logic [31:0] end_value;
+      longint      spacing;
+      longint      lost;
+      int          entry;
+
+      stalls_at_rest(start_value);
+      gen_chunk(stream, 2, 0, 0);
+      entry = accept_cycle.size();
+      plan_token(gen_q[stream].pop_front());
+      wait_stream_taken(stream);
+      core_cycles(gap);
+      plan_token(gen_q[stream].pop_front());
+      wait_stream_taken(stream);
+      spacing = accept_cycle[entry + 1] - accept_cycle[entry];
+      lost = (spacing - 16) / 2;
+      expect_stalls(start_value, lost - 1, lost + 1,
+                    $sformatf("on stream %0d, its two literals accepted %0d cycles apart", stream, spacing), end_value);
+    endtask
+
+    // The tokens offered on a lone stream with the output held, released
+    // `hold` cycles after the last one is accepted
+    task stalls_held(int stream, logic [31:0] words [$], int hold, output longint grown);
+      logic [31:0] start_value;
+      logic [31:0] end_value;
+
+      stalls_at_rest(start_value);
+      stall_percent = 100;
+      foreach (words[index]) begin
+        plan_token(words[index]);
+      end
+      wait_stream_taken(stream);
+      core_cycles(hold);
+      stall_percent = 0;
+      stalls_at_rest(end_value);
+      grown = longint'(end_value - start_value);
+    endtask
+
+    // A held output stops a lone stream once the beat register, the lane's
+    // line register and both line buffers hold a line each. A chunk with 63
+    // bytes ahead of its flush closes the fourth line with its first flush
+    // byte, so the other four flush shifts take every credit and the next
+    // chunk waits before its first bit. With 64 bytes the flush waits, and
+    // with 62 the next chunk stops after its first shift, inside the chunk.
+    task held_chunks(int stream, int bytes, output logic [31:0] words [$]);
+      gen_sized_chunk(stream, bytes);
+      gen_chunk(stream, 12, 0, 0);
+      words = gen_q[stream];
+      gen_q[stream].delete();
+    endtask
+
+    task stall_checks();
+      logic [31:0] start_value;
+      logic [31:0] end_value;
+      logic [31:0] value;
+      logic [31:0] words [$];
+      longint      grown;
+      longint      longer;
+      int          top;
+
+      top = streams_present - 1;
+
+      // Waits for a first token, a chunk opened by a no-literal token, the
+      // chunk-end flush and clear ahead of a queued chunk, and a CLEAR
+      // between chunks
+      stalls_at_rest(start_value);
+      plan_token({7'd0, 3'd1, 1'b0, 1'b1, 20'(main_random())});
+      core_cycles(500);
+      gen_chunk(1, 30, 0, 0);
+      gen_chunk(1, 30, 0, 0);
+      plan_generated();
+      wait_drained();
+      write_then_read(REG_CLEAR, 32'h2, REG_CLEAR, value);
+      gen_chunk(1, 10, 0, 0);
+      plan_generated();
+      poll_register(REG_CLEAR, 32'h2, 32'h0, "CLEAR busy never fell on stream 1", value);
+      expect_stalls(start_value, 0, 0, "on stream 1 outside its chunks", end_value);
+
+      // Token gaps inside a chunk, even and odd
+      stalls_gap(0, 300);
+      stalls_gap(top, 157);
+
+      // Output held at a chunk boundary, on every stream
+      for (int stream = 0; stream < streams_present; stream++) begin
+        held_chunks(stream, 63, words);
+        stalls_held(stream, words, 1200, grown);
+        if (grown != 0) begin
+          check_fail($sformatf("STALLS grew by %0d on stream %0d while the next chunk waited before its first bit",
+                               grown, stream));
+        end
+        $display("stalls: %0d lost slots on stream %0d, next chunk held before its first bit", grown, stream);
+      end
+
+      // Output held with the flush waiting
+      held_chunks(top, 64, words);
+      stalls_held(top, words, 1200, grown);
+      if (grown != 0) begin
+        check_fail($sformatf("STALLS grew by %0d on stream %0d while a flush waited", grown, top));
+      end
+      $display("stalls: %0d lost slots on stream %0d, flush held", grown, top);
+
+      // Output held inside a chunk. The same tokens held 600 cycles longer
+      // lose 300 slots more, within one for the slot phase.
+      held_chunks(2, 62, words);
+      stalls_held(2, words, 1200, grown);
+      stalls_held(2, words, 1800, longer);
+      if (grown <= 0 || longer - grown < 299 || longer - grown > 301) begin
+        check_fail($sformatf("STALLS grew by %0d and %0d on stream 2 held inside a chunk 1200 and 1800 cycles",
+                             grown, longer));
+      end
+      $display("stalls: %0d and %0d lost slots on stream 2 held inside a chunk 1200 and 1800 cycles",
+               grown, longer);
     endtask
 
     // ========================================================================
@@ -1659,6 +1858,25 @@ module leine_rce_tb;
     // ========================================================================
     // Ring reset run
     // ========================================================================
+    // Ring reset released `delay` idle cycles ahead of two CONFIG reads
+    task ring_release(input int delay, output int first_id, output int second_id);
+      @(posedge ring_clk);
+      ring_rst_want = 1'b0;
+      ring_cycles(6);
+      ring_hold = 1'b1;
+      first_id  = ring_enqueue(8'h00, {1'b0, REG_CONFIG}, main_random());
+      second_id = ring_enqueue(8'h00, {1'b0, REG_CONFIG}, main_random());
+      @(posedge ring_clk);
+      ring_rst_want = 1'b1;
+      ring_cycles(delay);
+      ring_hold = 1'b0;
+      ring_wait(second_id);
+      if (pkt_rcycle[first_id % PACKETS] != ring_rise_rcycle + delay) begin
+        fatal($sformatf("ring_reset: first header driven %0d cycles after the release, not %0d",
+                        pkt_rcycle[first_id % PACKETS] - ring_rise_rcycle, delay));
+      end
+    endtask
+
     task test_ring_reset();
       logic [31:0] value;
       logic [31:0] enable_value;
@@ -1707,11 +1925,12 @@ module leine_rce_tb;
       ring_rst_want = 1'b1;
       ring_hold = 1'b0;
       ring_wait(third_id);
-      if (pkt_dropped[first_id % PACKETS]) begin
-        $display("ring_reset: the read that started with the release was ignored whole");
-      end else if (pkt_nack[first_id % PACKETS] || packet_data(first_id) !== CONFIG_VALUE) begin
-        check_fail($sformatf("CONFIG read at the release: %08h, nack %0b",
-                             packet_data(first_id), pkt_nack[first_id % PACKETS]));
+      if (pkt_rcycle[first_id % PACKETS] != ring_rise_rcycle) begin
+        fatal("ring_reset: the first header was not driven with the release");
+      end
+      if (!pkt_dropped[first_id % PACKETS] || pkt_forwarded[first_id % PACKETS] != 0) begin
+        check_fail($sformatf("CONFIG read with its header at the release not dropped whole (%0d bytes forwarded)",
+                             pkt_forwarded[first_id % PACKETS]));
       end
       if (pkt_dropped[third_id % PACKETS] || pkt_nack[third_id % PACKETS]
           || packet_data(third_id) !== CONFIG_VALUE) begin
@@ -1756,6 +1975,32 @@ module leine_rce_tb;
       expect_register(REG_ERROR, 32'h0, "ERROR after a ring reset");
       expect_register(REG_CLEAR, 32'h0, "CLEAR after a ring reset");
       expect_register(REG_FLUSH, 32'h0, "FLUSH after a ring reset");
+
+      // Releases with the first header 1, 2 and 3 cycles after ring_rst_n
+      // rises. The last is the first cycle that the node serves.
+      for (int delay = 1; delay <= RING_RELEASE_DROP; delay++) begin
+        ring_release(delay, first_id, second_id);
+        if (delay < RING_RELEASE_DROP
+            && (!pkt_dropped[first_id % PACKETS] || pkt_forwarded[first_id % PACKETS] != 0)) begin
+          check_fail($sformatf("CONFIG read with its header %0d cycles after the release not dropped whole", delay));
+        end
+        if (delay == RING_RELEASE_DROP && (pkt_dropped[first_id % PACKETS] || pkt_nack[first_id % PACKETS]
+                                           || packet_data(first_id) !== CONFIG_VALUE)) begin
+          check_fail($sformatf("CONFIG read with its header %0d cycles after the release: %08h, nack %0b, dropped %0b",
+                               delay, packet_data(first_id), pkt_nack[first_id % PACKETS],
+                               pkt_dropped[first_id % PACKETS]));
+        end
+        if (pkt_dropped[second_id % PACKETS] || pkt_nack[second_id % PACKETS]
+            || packet_data(second_id) !== CONFIG_VALUE) begin
+          check_fail($sformatf("CONFIG read after a release with %0d idle cycles: %08h, nack %0b, dropped %0b",
+                               delay, packet_data(second_id), pkt_nack[second_id % PACKETS],
+                               pkt_dropped[second_id % PACKETS]));
+        end
+      end
+      $display("ring_reset: headers in the first %0d cycles after a release dropped, the next served",
+               RING_RELEASE_DROP);
+      wait_shadow_valid();
+      expect_register(REG_ENABLE, enable_value, "ENABLE after four ring resets");
 
       wait_drained();
       keep_history = 1'b0;
