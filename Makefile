@@ -28,12 +28,17 @@ DESIGN_JSON ?= design.json
 RTL := $(shell $(STAMP) rtl $(DESIGN_JSON))
 
 # The platform sets DONT_USE_CELLS itself, so it is passed on the command line.
-# DFFHQx4 has no scan twin, and synthesis maps to LVT only.
-DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# DFFHQx4 has no scan twin, and synthesis maps to LVT only. Once the flops are
+# swapped, repair may size the SDFH scan flops, though never to SLVT, which
+# the kit revision bans for flops.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_ASAP7_75t_SL ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+
+# Stages from the clock tree on read back_end.mk, which includes config.mk.
+DESIGN_CONFIG ?= flow/config.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_CONFIG) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	WORK_HOME=$(CURDIR)/$(BUILD) \
 	FLOW_HOME=$(FLOW_HOME) \
@@ -48,8 +53,15 @@ FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(STAMPS)/synth.sha flow/tcl/plan.tcl flow/
 	flow/tcl/pins.tcl flow/tcl/scan_swap.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl flow/tcl/pdn_finish.tcl
 GPLACE_INPUTS    := $(COMMON_INPUTS) $(STAMPS)/floorplan.sha flow/tcl/scan_stitch.tcl
 PLACE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/gplace.sha flow/tcl/place_repair.tcl flow/tcl/timing_report.tcl
+CTS_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/place.sha flow/back_end.mk flow/tcl/plan.tcl flow/tcl/cts_prepare.tcl \
+	flow/tcl/cts_finish.tcl flow/tcl/clock_report.tcl flow/tcl/timing_report.tcl
+GRT_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/back_end.mk flow/tcl/grt_finish.tcl flow/tcl/clock_report.tcl \
+	flow/tcl/timing_report.tcl
+ROUTE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/grt.sha flow/back_end.mk
+FINAL_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/route.sha flow/back_end.mk flow/tcl/final_prepare.tcl
 
-.PHONY: flow synth floorplan gplace place ci-flow flow-checks check-fail-demo placed-image congestion clean-flow
+.PHONY: flow synth floorplan gplace place cts grt route final ci-flow flow-checks check-fail-demo placed-image \
+	congestion clean-flow
 
 flow: place placed-image congestion
 
@@ -78,13 +90,29 @@ gplace: floorplan
 place: gplace
 	@$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,$(DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+cts: private DESIGN_CONFIG = flow/back_end.mk
+cts: place
+	@$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(DONT_USE),clean_cts do-cts)
+
+grt: private DESIGN_CONFIG = flow/back_end.mk
+grt: cts
+	@$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,$(DONT_USE),do-5_1_grt)
+
+route: private DESIGN_CONFIG = flow/back_end.mk
+route: grt
+	@$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(DONT_USE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: private DESIGN_CONFIG = flow/back_end.mk
+final: route
+	@$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(DONT_USE),do-final do-gds)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 CHECKS    := $(BUILD)/checks
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
 SLOW_LIBS  = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
-FLOORPLAN_CHECK = ODB=$(CHECK_ODB) GLOBAL=$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),1,0) SYNTH_STAT=$(REPORTS)/synth_stat.txt FLOW_CONFIG=flow/config.mk \
+FLOORPLAN_CHECK = ODB=$(CHECK_ODB) GLOBAL=$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),1,0) SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 flow-checks:
@@ -93,13 +121,15 @@ flow-checks:
 	  --folder $(CHECKS) flow/constraints/func.sdc flow/constraints/shift.sdc
 	$(FLOORPLAN_CHECK) 2>&1 | tee $(CHECKS)/check_floorplan.log
 
+# signoff exits 1 on FAIL, and only PASS or PARTIAL may end its report.
 ci-flow: gplace
 	$(MAKE) --no-print-directory flow-checks
-	signoff run signoff/leine_rce.toml --early $(CHECK_ODB) --out $(BUILD)/signoff-early
+	signoff run signoff/leine_rce.toml --early $(CHECK_ODB) --out $(BUILD)/signoff-early 2>&1 | tee $(CHECKS)/signoff_early.log
+	@tail -n 1 $(CHECKS)/signoff_early.log | grep -Eq '^SIGNOFF (PASS|PARTIAL)' || { echo "ci-flow: signoff --early gave no PASS or PARTIAL"; exit 1; }
 
 # Each fault put into a copy of the placed design must make its own rule fail.
 FAULTS := macro:channels orient:orientation pin:pins layer:layers blockage:keepouts m7:m7 \
-	strap:m7 chain:scan slvt:slvt util:outline
+	strap:m7 chain:scan slvt:slvt supply:supply util:outline ratio:outline
 
 check-fail-demo:
 	@mkdir -p $(CHECKS)
@@ -138,3 +168,43 @@ congestion: place
 
 clean-flow:
 	rm -rf "$$(readlink -m $(BUILD))"
+
+# ----------------------------------------------------------------------------
+# Model, function sign-off and continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: cases model-test function-signoff ci
+
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+function-signoff:
+	signoff run signoff/leine_rce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
+ci:
+	python3 scripts/ci_steps.py model-test function-signoff ci-flow
+
+# ----------------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------------
+# Each -fault target damages a copy of its input and passes only if the
+# check then fails on the damaged part.
+OWN_CHECKS ?= build/own-checks
+SCAN_STAGE ?= 3_place
+SCAN_SIM    = python3 scripts/scan_shift_sim.py --odb $(RESULTS)/$(SCAN_STAGE).odb --chains $(REPORTS)/scan_chains.txt
+
+.PHONY: fourstate fourstate-fault scan-sim scan-sim-fault
+
+fourstate:
+	python3 scripts/fourstate_sim.py --out $(OWN_CHECKS)/fourstate
+
+fourstate-fault:
+	python3 scripts/fourstate_sim.py --fault tvalid_reset --out $(OWN_CHECKS)/fourstate-tvalid_reset
+
+scan-sim:
+	$(SCAN_SIM) --out $(OWN_CHECKS)/scan-$(SCAN_STAGE)
+
+scan-sim-fault:
+	$(SCAN_SIM) --fault swap --out $(OWN_CHECKS)/scan-$(SCAN_STAGE)-swap

@@ -31,3 +31,14 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 44,111
      - 66,688
+   * - R02
+     - 50f86ad
+     - 3
+     - detailed placement
+     - +1.1
+     - 0
+     - +2.5
+     - 0
+     - not run
+     - 33,418
+     - 52,651

@@ -2,11 +2,12 @@
 # check_floorplan.tcl : placed layout against the floorplan and scan rules
 # ============================================================================
 # Run as: openroad -no_init -exit scripts/check_floorplan.tcl with ODB set to
-# a database from global placement on, SYNTH_STAT to the synthesis report
-# and FLOW_CONFIG to flow/config.mk. GLOBAL=1 marks a global placement, whose
-# cells may still overlap the macros. BREAK names a fault to put into the
-# loaded copy first (macro, orient, pin, layer, blockage, m7, strap, chain,
-# slvt, util); the check must then fail.
+# a database from global placement on, SYNTH_CELLS to the synthesized cell
+# count (synth_cells.txt) and FLOW_CONFIG to flow/config.mk. GLOBAL=1 marks a
+# global placement, whose cells may still overlap the macros. BREAK names a
+# fault to put into the loaded copy first (macro, orient, pin, layer,
+# blockage, m7, strap, chain, slvt, supply, util, ratio); the check must then
+# fail.
 
 read_db $::env(ODB)
 
@@ -50,6 +51,8 @@ proc config {name} {
   }
   return $value
 }
+
+set project [file normalize [file join [file dirname $::env(FLOW_CONFIG)] ..]]
 
 set core [$block getCoreArea]
 set die  [$block getDieArea]
@@ -146,11 +149,23 @@ switch $break {
       }
     }
   }
+  supply {
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        [$inst findITerm VDD] disconnect
+        break
+      }
+    }
+  }
   util {
     set handle [file tempfile copy]
-    puts $handle "   Chip area for top module '\\leine_rce': 20000.0"
+    puts $handle "  standard cells    60000   area    20000.0 um2"
     close $handle
-    set ::env(SYNTH_STAT) $copy
+    set ::env(SYNTH_CELLS) $copy
+  }
+  ratio {
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 20 * $dbu}] [$die yMax]]
+    set die [$block getDieArea]
   }
   default {
     error "check_floorplan: unknown fault $break"
@@ -160,44 +175,57 @@ switch $break {
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
-set handle [open $::env(SYNTH_STAT)]
-set stat [read $handle]
-close $handle
-if {![regexp {Chip area for top module '\\leine_rce': ([\d.eE+]+)} $stat -> synth_area]} {
-  fail outline "no total area in $::env(SYNTH_STAT)"
-  set synth_area 0
-}
-set core_w [expr {$core_x1 - $core_x0}]
-set core_h [expr {$core_y1 - $core_y0}]
-set start_util [expr {$synth_area / ($core_w * $core_h)}]
-set aspect [expr {$core_w / $core_h}]
+# The core height steps by 2.16 um, which moves the starting utilization by
+# up to 0.54 points at 200 um, hence the tolerance of 0.6 points. The width
+# steps by 3.456 um with it, so both ratios are 1.6 to rounding.
+set util_target    0.50
+set util_tolerance 0.006
+set ratio_target   1.6
+set ratio_limit    0.002
 
-# Lanes need their slices plus two 15 um margins, which may widen the core
-# beyond the 1.6 outline at 50%.
-set slice [expr {3 * 16.72 + 2 * 16.0}]
-set min_w [expr {[llength $macros] / 6 * $slice + 30.0}]
-if {$start_util > 0.505} {
-  fail outline [format "starting utilization %.1f%% is over 50%%" [expr {100 * $start_util}]]
-} elseif {$start_util < 0.48 && $core_w > $min_w + 1.0} {
-  fail outline [format "starting utilization %.1f%% is under 48%% with no width bound" [expr {100 * $start_util}]]
-} else {
-  pass outline [format "core %.2f x %.2f um, starting utilization %.1f%%" $core_w $core_h [expr {100 * $start_util}]]
+set synth_area 0.0
+set handle [open $::env(SYNTH_CELLS)]
+set text [read $handle]
+close $handle
+if {![regexp {standard cells\s+\d+\s+area\s+([\d.]+) um2} $text -> synth_area]} {
+  fail outline "no cell area in $::env(SYNTH_CELLS)"
 }
-if {abs($aspect - 1.6) > 0.05 && $core_w > $min_w + 1.0} {
-  fail outline [format "aspect %.3f, not 1.6" $aspect]
+
+set macro_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set core_w     [expr {$core_x1 - $core_x0}]
+set core_h     [expr {$core_y1 - $core_y0}]
+set die_w      [um [expr {[$die xMax] - [$die xMin]}]]
+set die_h      [um [expr {[$die yMax] - [$die yMin]}]]
+set start_util [expr {($synth_area + $macro_area) / ($core_w * $core_h)}]
+
+set line [format "cells %.1f um2 + macros %.1f um2 over core %.2f x %.2f um: starting utilization %.2f%%" \
+  $synth_area $macro_area $core_w $core_h [expr {100 * $start_util}]]
+if {abs($start_util - $util_target) > $util_tolerance} {
+  fail outline "$line, outside 50 +- 0.6%"
 } else {
-  pass outline [format "aspect %.3f (slice bound width %.2f um)" $aspect $min_w]
+  pass outline $line
+}
+
+foreach {name width height} [list core $core_w $core_h die $die_w $die_h] {
+  set ratio [expr {$width / $height}]
+  set line [format "%s %.3f x %.3f um, ratio %.4f" $name $width $height $ratio]
+  if {abs($ratio - $ratio_target) > $ratio_limit} {
+    fail outline "$line, not 1.6 +- 0.002"
+  } else {
+    pass outline $line
+  }
 }
 
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match FILLER* [$master getName]]} {
-    set cell_area [expr {$cell_area + $area}]
+  if {![$master isBlock] && ![string match FILLER* [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
 puts [format "info utilization: cells %.1f um2, macros %.1f um2, placed %.1f%% of the core" \
@@ -229,9 +257,16 @@ proc pin_side {inst} {
   return mixed
 }
 
-set lanes [expr {[llength $macros] / 6}]
-if {[llength $macros] != 24} {
-  fail macros "[llength $macros] counter macros, expected 24"
+# Six macros a lane, LANES as the RTL package sets it
+set handle [open [file join $project rtl rce_pkg.sv]]
+set package [read $handle]
+close $handle
+if {![regexp {localparam\s+int\s+LANES\s*=\s*(\d+)} $package -> lanes]} {
+  fail macros "no LANES in rce_pkg.sv"
+  set lanes 0
+}
+if {[llength $macros] != 6 * $lanes} {
+  fail macros "[llength $macros] counter macros, expected [expr {6 * $lanes}] for $lanes lanes"
 }
 
 set where [dict create]
@@ -429,6 +464,41 @@ foreach bterm [$block getBTerms] {
 }
 if {!$misplaced} {
   pass pins "$count ports on their edges and layers"
+}
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+# Cells that a script creates after the grid, such as the scan port buffers,
+# get their supply pins only from a later global_connect.
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins]} {
+  fail supply "[llength $open_pins] supply pins on no supply net of their kind: [lrange $open_pins 0 3]"
+} else {
+  pass supply "every supply pin on VDD or VSS"
+}
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![llength [$net getSWires]] || ![llength [$net getBTerms]]} {
+    fail supply "$name has no grid or no pin"
+  } elseif {[catch {check_power_grid -net $name -floorplanning} message]} {
+    fail supply "$name grid: $message"
+  } else {
+    pass supply "$name grid connected from its pins"
+  }
 }
 
 # ----------------------------------------------------------------------------

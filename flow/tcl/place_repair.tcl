@@ -11,6 +11,7 @@ detailed_placement
 optimize_mirroring
 
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,6 @@ namespace eval plan {
   variable macro_master fakeram_256x128
   variable channel      16.0
   variable min_margin   15.0
-  variable min_spine    40.0
   variable utilization  0.50
   variable aspect       1.6
 }

@@ -233,3 +233,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   puts "Scan chain $chain on $clock: [llength $flops] flops"
 }
 close $report
+
+# The port buffers above and the placer's repair buffers are newer than the
+# grid, so their supply pins are still open.
+global_connect

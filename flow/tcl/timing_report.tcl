@@ -21,7 +21,10 @@ proc timing_report {file} {
   set others {}
   foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     foreach object [lrange $error 1 end] {
-      if {[catch {get_full_name $object} name]} {
+      # After the tree the timer hands back some endpoints as plain names.
+      if {[regexp {^_[0-9a-f]+_p_} $object]} {
+        set name [get_full_name $object]
+      } else {
         set name $object
       }
       set found [lindex [concat [get_pins -quiet $name] [get_ports -quiet $name]] 0]

@@ -1,0 +1,139 @@
+# ============================================================================
+# clock_report.tcl : clock spread, port registers and macro clock leads
+# ============================================================================
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
+proc clock_report_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Registers reached through logic from the ports that have budgets, by
+# plain name
+proc port_registers {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set budget 0
+    foreach pattern {s_tok_* m_byt_* ring_in_* ring_out_* scan_in* scan_out*} {
+      if {[string match $pattern [$bterm getName]]} {
+        set budget 1
+      }
+    }
+    if {$net eq "NULL" || !$budget} {
+      continue
+    }
+    set queue [list $net]
+    set seen [dict create]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+      set net [lindex $queue $index]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set next {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      } else {
+        set driver [clock_report_driver $net]
+        set next [expr {$driver eq "" ? {} : [list [$driver getInst]]}]
+      }
+      foreach inst $next {
+        if {[dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          dict set found [string map {\\ ""} [$inst getName]] 1
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set wanted [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+          if {$wanted && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Hold buffers on the paths into the macro inputs, through buffers only
+proc macro_hold_buffers {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {[set driver [clock_report_driver $net]] ne ""} {
+        set source [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+          break
+        }
+        if {[string match hold* [$source getName]]} {
+          dict set found $source 1
+        }
+        set net [[lindex [lmap one [$source getITerms] {expr {[$one isInputSignal] ? $one : [continue]}}] 0] getNet]
+      }
+    }
+  }
+  return [dict size $found]
+}
+
+proc clock_report {file} {
+  set out [open $file w]
+  set ports [port_registers]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set period [expr {[[sta::find_clock $clock] period] * 1e12}]
+    set limit [expr {max(0.05 * $period, 30.0)}]
+    set times [dict create]
+    set port_times [dict create]
+    dict for {pin corners} $pins {
+      set name [get_full_name [$pin instance]]
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+        if {[dict exists $ports $name]} {
+          dict lappend port_times $corner [expr {$time * 1e12}]
+        }
+      }
+    }
+    dict for {corner values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set line [format "%-8s %-5s registers %6d  latency %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" $clock $corner \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+      puts $out $line
+      puts "Clocks $line"
+      if {[dict exists $port_times $corner]} {
+        set spread [dict get $port_times $corner]
+        set worst [tcl::mathfunc::max {*}[lmap value $spread {expr {abs($value - $mean)}}]]
+        set line [format "%-8s %-5s port registers %4d  %6.1f to %6.1f ps, worst %5.1f ps from the mean (limit %.1f) %s" \
+          $clock $corner [llength $spread] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $worst $limit \
+          [expr {$worst > $limit ? "MISS" : "met"}]]
+        puts $out $line
+        puts "Clocks $line"
+      }
+    }
+  }
+  set line "hold buffers [llength [lmap inst [[ord::get_db_block] getInsts] {expr {[string match hold* [$inst getName]] ? 1 : [continue]}}]],\
+ of which on macro input paths [macro_hold_buffers]"
+  puts $out $line
+  puts "Clocks $line"
+  close $out
+}

@@ -1,0 +1,27 @@
+# ============================================================================
+# cts_prepare.tcl : macro clock pins off the tree, clock wire estimate
+# ============================================================================
+source $::env(PROJECT_DIR)/flow/tcl/plan.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the tree routes on M4
+# and above, so M5 is the nearer estimate.
+set_wire_rc -clock -layer M5
+
+# Tree buffers stay LVT. cts_finish.tcl frees SLVT again for repair.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# The tree builder would put the macros on a tree of their own, clocked well
+# before the registers around them. Their clock pins are taken off here and
+# hung on the register tree afterwards. Each macro keeps the name of its gated
+# clock net, so it returns to the same clock gate.
+set ::macro_clocks {}
+foreach inst [plan::macros] {
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 940 "cts: [$inst getName] has no clock"
+  }
+  lappend ::macro_clocks [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+puts "CTS: [llength $::macro_clocks] macro clock pins taken off the tree"
