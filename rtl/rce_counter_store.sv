@@ -36,18 +36,17 @@ module rce_counter_store (
   // ==========================================================================
 
   logic [MACROS-1:0] request_select;
-  logic [MACROS-1:0] port_busy;
+  logic [MACROS-1:0] request_read;
+  logic [MACROS-1:0] port_blocked;
   logic              request_accept;
 
-  logic        update_valid;
-  logic        update_count;
-  logic        update_bit;
-  logic [1:0]  update_macro;
-  logic [7:0]  update_word;
-  logic [2:0]  update_slot;
-  logic [2:0]  update_tag;
+  logic              update_valid;
+  logic              update_bit;
+  logic [7:0]        update_word;
+  logic [2:0]        update_tag;
 
   logic        clear_run;
+  logic        clear_next;
   logic [7:0]  clear_word;
 
   assign request_select[0] = (request_macro == 2'd0);
@@ -56,8 +55,14 @@ module rce_counter_store (
 
   // The update stage writes back in the cycle after each read, so a read of
   // the same macro waits one cycle and always finds the newest word.
-  assign request_ready  = result_space & ~(request_count & (clear_run | |(port_busy & request_select)));
+  assign request_ready  = result_space & ~(request_count & |(port_blocked & request_select));
   assign request_accept = request_valid & request_ready;
+  assign request_read   = {MACROS{request_accept & request_count}} & request_select;
+
+  // Port state for the next cycle, so that ready starts from flops only
+  always_ff @(posedge clk) begin
+    port_blocked <= {MACROS{clear_next}} | request_read;
+  end
 
   // ==========================================================================
   // Update stage
@@ -72,31 +77,30 @@ module rce_counter_store (
   end
 
   always_ff @(posedge clk) begin
-    update_count <= request_count;
-    update_bit   <= request_bit;
-    update_macro <= request_macro;
-    update_word  <= request_word;
-    update_slot  <= request_slot;
-    update_tag   <= request_tag;
+    update_bit  <= request_bit;
+    update_word <= request_word;
+    update_tag  <= request_tag;
   end
 
   // ==========================================================================
   // Clear sequencer
   // ==========================================================================
 
+  assign clear_next = rst | clear_start | (clear_run & (clear_word != 8'hFF));
+
   always_ff @(posedge clk) begin
+    clear_run <= clear_next;
     if (rst | clear_start) begin
-      clear_run  <= 1'b1;
       clear_word <= 8'd0;
     end else if (clear_run) begin
       clear_word <= clear_word + 8'd1;
-      if (clear_word == 8'hFF) begin
-        clear_run <= 1'b0;
-      end
     end
   end
 
-  assign clearing   = clear_run;
+  // A read blocks one macro at a time, so all three ports are blocked only
+  // by a clear. The walker takes the flag from these light flops and stays
+  // off the select net of the write data.
+  assign clearing   = &port_blocked;
   assign clear_done = clear_run & (clear_word == 8'hFF);
 
   // ==========================================================================
@@ -109,31 +113,41 @@ module rce_counter_store (
     logic [127:0] read_data;
     logic [127:0] write_data;
     logic [7:0]   address;
-    logic         read_now;
+    logic [7:0]   pick;
     logic [10:0]  counter;
     logic         carry_in;
     logic [10:0]  addend;
     logic [11:0]  sum;
     logic [10:0]  adapted;
 
-    assign port_busy[m] = update_valid & update_count & (update_macro == m);
-    assign read_now     = request_accept & request_count & request_select[m];
-
     // A clear takes the port from the update stage, so the write-back of a
     // chunk's last bit is dropped and nothing stale lands after the clear.
+    // Outside a clear the port is blocked only by its own write-back.
     always_comb begin
       if (clear_run) begin
         address = clear_word;
-      end else if (port_busy[m]) begin
+      end else if (port_blocked[m]) begin
         address = update_word;
       end else begin
         address = request_word;
       end
     end
 
+    // One-hot slot of the update, zero when this macro was not read
+    always_ff @(posedge clk) begin
+      pick <= request_read[m] ? SLOTS'(1) << request_slot : '0;
+    end
+
+    // Counter of the picked slot
+    always_comb begin
+      counter = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        counter = counter | (read_data[16*j +: 11] & {11{pick[j]}});
+      end
+    end
+
     // Both updates share one add. A one adds -(p >> 5), and a zero adds
     // (2048 - p) >> 5, which equals 63 - (p >> 5) plus one when p[4:0] is 0.
-    assign counter  = read_data[16*update_slot +: 11];
     assign carry_in = update_bit | (counter[4:0] == 5'd0);
     assign addend   = {{5{update_bit}}, ~counter[10:5]};
     assign sum      = {counter, 1'b1} + {addend, carry_in};
@@ -144,7 +158,7 @@ module rce_counter_store (
       always_comb begin
         if (clear_run) begin
           write_data[16*j +: 16] = SLOT_INIT;
-        end else if (update_slot == 3'(j)) begin
+        end else if (pick[j]) begin
           write_data[16*j +: 16] = {5'd0, adapted};
         end else begin
           write_data[16*j +: 16] = {5'd0, read_data[16*j +: 11]};
@@ -155,8 +169,8 @@ module rce_counter_store (
     rce_sram u_sram (
       .clk        (clk),
       .scan_en    (scan_en),
-      .enable     (clear_run | read_now | port_busy[m]),
-      .write      (clear_run | port_busy[m]),
+      .enable     (clear_run | request_read[m] | port_blocked[m]),
+      .write      (clear_run | port_blocked[m]),
       .address    (address),
       .write_data (write_data),
       .read_data  (read_data)
@@ -173,12 +187,7 @@ module rce_counter_store (
   assign result_bit   = update_bit;
   assign result_tag   = update_tag;
 
-  always_comb begin
-    case (update_macro)
-      2'd1:    result_counter = macro_counter[1];
-      2'd2:    result_counter = macro_counter[2];
-      default: result_counter = macro_counter[0];
-    endcase
-  end
+  // Only the macro that was read has a picked slot
+  assign result_counter = macro_counter[0] | macro_counter[1] | macro_counter[2];
 
 endmodule

@@ -144,6 +144,8 @@ module rce_lane #(
     logic                   array_read;
     logic                   bypass;
     logic                   array_write;
+    logic                   head_enter;
+    logic [ENTRY_BITS-1:0]  head_fill;
 
     // A token goes straight to the head only while the FIFO is empty. The
     // entry enables then need no term from the walker, so they stay short.
@@ -178,11 +180,13 @@ module rce_lane #(
       assign entries[e] = entry;
     end
 
+    // The array and the bypass never load together, so the count picks the source
+    assign head_enter = array_read | bypass;
+    assign head_fill  = (array_count != 5'd0) ? array_head : {tok_last, tok_data};
+
     always_ff @(posedge stream_clk[SLOT]) begin
-      if (array_read) begin
-        head <= array_head;
-      end else if (bypass) begin
-        head <= {tok_last, tok_data};
+      if (head_enter) begin
+        head <= head_fill;
       end
     end
 
@@ -212,7 +216,6 @@ module rce_lane #(
 
     logic [7:0] literal;
     logic [7:0] match;
-    logic       matched;
     logic [2:0] tree_context;
     logic       no_literal;
     logic       token_last;
@@ -223,14 +226,17 @@ module rce_lane #(
 
     logic       bit_value;
     logic [7:0] node;
-    logic [7:0] prefix_mask;
-    logic       following;
     logic [1:0] macro;
+    logic [1:0] first_macro;
+    logic       next_following;
+    logic [1:0] next_macro;
     logic       flush_mode;
     logic       last_shift;
     logic       final_bit;
     logic       clear_hold;
     logic       token_ready;
+    logic       bit_request;
+    logic       last_request;
     logic       bit_accept;
     logic       empty_accept;
     logic       chunk_end;
@@ -249,31 +255,45 @@ module rce_lane #(
 
     assign literal      = head[TOK_LITERAL +: 8];
     assign match        = head[TOK_MATCH +: 8];
-    assign matched      = head[TOK_MATCHED];
     assign tree_context = head[TOK_CONTEXT +: 3];
     assign no_literal   = head[TOK_NO_LIT];
     assign token_last   = head[TOKEN_BITS];
 
     // Tree node and counter location
-    assign bit_value   = literal[3'd7 - bit_index];
-    assign node        = (8'd1 << bit_index) | (literal >> (4'd8 - {1'b0, bit_index}));
-    assign prefix_mask = ~(8'hFF >> bit_index);
-    assign following   = matched & (((literal ^ match) & prefix_mask) == 8'd0);
-    assign macro       = following ? (match[3'd7 - bit_index] ? 2'd2 : 2'd1) : 2'd0;
+    assign bit_value = literal[3'd7 - bit_index];
+    assign node      = (8'd1 << bit_index) | (literal >> (4'd8 - {1'b0, bit_index}));
+
+    // The macro is registered one bit ahead to keep the walker out of the
+    // store's ready. A literal follows its match while every coded bit equals
+    // the match bit, which the macro of the current bit already encodes.
+    assign first_macro    = head_fill[TOK_MATCHED] ? (head_fill[TOK_MATCH + 7] ? 2'd2 : 2'd1) : 2'd0;
+    assign next_following = macro[1] ? bit_value : (macro[0] & ~bit_value);
+    assign next_macro     = next_following ? (match[3'd6 - bit_index] ? 2'd2 : 2'd1) : 2'd0;
+
+    always_ff @(posedge stream_clk[SLOT]) begin
+      if (head_enter) begin
+        macro <= first_macro;
+      end else if (bit_accept) begin
+        macro <= next_macro;
+      end
+    end
 
     // A clear requested between chunks goes ahead of the next token
     assign clear_hold  = (clear_pending | clear_req[SLOT]) & ~walker_open;
     assign flush_mode  = (flush_count != 3'd0);
     assign token_ready = head_valid & ~flush_mode & ~store_clearing & ~clear_hold;
 
-    assign request_valid = flush_mode | (token_ready & ~no_literal);
+    assign bit_request   = token_ready & ~no_literal;
+    assign last_request  = bit_request & (bit_index == 3'd7);
+    assign request_valid = flush_mode | bit_request;
     assign last_shift    = (flush_count == 3'd1);
     assign final_bit     = token_last & (bit_index == 3'd7);
     assign request_tag   = flush_mode ? {1'b1, last_shift, 1'b0} : {2'b00, final_bit};
 
-    assign bit_accept     = request_valid & request_ready & ~flush_mode;
+    // The store's ready arrives last, so it enters the pop through one gate
+    assign bit_accept     = bit_request & request_ready;
     assign empty_accept   = token_ready & no_literal;
-    assign head_pop[SLOT] = (bit_accept & (bit_index == 3'd7)) | empty_accept;
+    assign head_pop[SLOT] = empty_accept | (last_request & request_ready);
     assign chunk_end      = head_pop[SLOT] & token_last;
     assign clear_start    = chunk_end | (clear_hold & ~store_clearing);
 
