@@ -54,14 +54,14 @@ FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(STAMPS)/synth.sha flow/tcl/plan.tcl flow/
 GPLACE_INPUTS    := $(COMMON_INPUTS) $(STAMPS)/floorplan.sha flow/tcl/scan_stitch.tcl
 PLACE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/gplace.sha flow/tcl/place_repair.tcl flow/tcl/timing_report.tcl
 CTS_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/place.sha flow/back_end.mk flow/tcl/plan.tcl flow/tcl/cts_prepare.tcl \
-	flow/tcl/cts_finish.tcl flow/tcl/clock_report.tcl flow/tcl/timing_report.tcl
+	flow/tcl/cts_finish.tcl flow/tcl/scan_reorder.tcl flow/tcl/clock_report.tcl flow/tcl/timing_report.tcl
 GRT_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/back_end.mk flow/tcl/grt_finish.tcl flow/tcl/clock_report.tcl \
 	flow/tcl/timing_report.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/grt.sha flow/back_end.mk
 FINAL_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/route.sha flow/back_end.mk flow/tcl/final_prepare.tcl
 
 .PHONY: flow synth floorplan gplace place cts grt route final ci-flow flow-checks check-fail-demo placed-image \
-	congestion clean-flow
+	layout-image congestion clean-flow
 
 flow: place placed-image congestion
 
@@ -128,7 +128,7 @@ ci-flow: gplace
 	@tail -n 1 $(CHECKS)/signoff_early.log | grep -Eq '^SIGNOFF (PASS|PARTIAL)' || { echo "ci-flow: signoff --early gave no PASS or PARTIAL"; exit 1; }
 
 # Each fault put into a copy of the placed design must make its own rule fail.
-FAULTS := macro:channels orient:orientation pin:pins layer:layers blockage:keepouts m7:m7 \
+FAULTS := macro:channels track:tracks orient:orientation pin:pins layer:layers blockage:keepouts m7:m7 \
 	strap:m7 chain:scan slvt:slvt supply:supply util:outline ratio:outline
 
 check-fail-demo:
@@ -161,6 +161,16 @@ placed-image: place
 	DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/placed.png LEFS="$(LEFS)" \
 	  klayout -b -r scripts/placed_image.py 2>&1 | grep -v "No mapping" || true
 	@test -s $(REPORTS)/placed.png && echo "placed image: $(REPORTS)/placed.png"
+
+# Picture of any stage's database, for example IMAGE_STAGE=4_cts
+IMAGE_STAGE ?= 3_place
+
+layout-image:
+	rm -f $(REPORTS)/$(IMAGE_STAGE).png
+	echo 'read_db $(RESULTS)/$(IMAGE_STAGE).odb; write_def $(RESULTS)/$(IMAGE_STAGE).def' | $(OPENROAD) > /dev/null
+	DEF=$(RESULTS)/$(IMAGE_STAGE).def IMAGE=$(REPORTS)/$(IMAGE_STAGE).png LEFS="$(LEFS)" \
+	  ROUTING=$(if $(filter 5_% 6_%,$(IMAGE_STAGE)),1,0) klayout -b -r scripts/placed_image.py 2>&1 | grep -v "No mapping" || true
+	@test -s $(REPORTS)/$(IMAGE_STAGE).png && echo "layout image: $(REPORTS)/$(IMAGE_STAGE).png"
 
 congestion: place
 	ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/3_congestion.rpt \

@@ -5,7 +5,7 @@
 # a database from global placement on, SYNTH_CELLS to the synthesized cell
 # count (synth_cells.txt) and FLOW_CONFIG to flow/config.mk. GLOBAL=1 marks a
 # global placement, whose cells may still overlap the macros. BREAK names a
-# fault to put into the loaded copy first (macro, orient, pin, layer,
+# fault to put into the loaded copy first (macro, track, orient, pin, layer,
 # blockage, m7, strap, chain, slvt, supply, util, ratio); the check must then
 # fail.
 
@@ -74,6 +74,17 @@ foreach inst [$block getInsts] {
 set break [expr {[info exists ::env(BREAK)] ? $::env(BREAK) : ""}]
 switch $break {
   "" {}
+  track {
+    foreach inst $macros {
+      if {[$inst getOrient] in {R180 MX}} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [$core yMin]
+        $inst setPlacementStatus FIRM
+        break
+      }
+    }
+  }
   macro {
     set inst [lindex $macros 5]
     lassign [$inst getLocation] x y
@@ -303,6 +314,31 @@ foreach a $macros {
   }
 }
 
+# The south row may stand up to an M4 pitch above the core edge, which puts
+# its mirrored pins on the M4 tracks.
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m4_first  [lindex $m4_tracks 0]
+set m4_pitch  [um [expr {[lindex $m4_tracks 1] - $m4_first}]]
+
+set off_track {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $m4_first) % round($m4_pitch * $dbu)} {
+      lappend off_track "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $off_track]} {
+  fail tracks "[llength $off_track] macro pins lie off the M4 tracks: [lrange $off_track 0 2]"
+} else {
+  pass tracks "every macro pin on an M4 track"
+}
+
 set expected {0,P {MY east} 0,M0 {R0 west} 0,M1 {MY east} 1,P {R180 east} 1,M0 {MX west} 1,M1 {R180 east}}
 set eps 0.002
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -323,8 +359,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       if {$slot == 0 && abs($y1 - $core_y1) > $eps} {
         fail macros "lane $lane $kind top edge at $y1, not on the core top $core_y1"
       }
-      if {$slot == 1 && abs($y0 - $core_y0) > $eps} {
-        fail macros "lane $lane $kind bottom edge at $y0, not on the core bottom $core_y0"
+      if {$slot == 1 && ($y0 < $core_y0 - $eps || $y0 > $core_y0 + $m4_pitch)} {
+        fail macros "lane $lane $kind bottom edge at $y0, not within an M4 pitch above the core bottom $core_y0"
       }
     }
     if {$ax0 - $px1 < 15.0} {

@@ -3,7 +3,8 @@
 # ============================================================================
 # Run as: klayout -b -r scripts/placed_image.py with DEF, LEFS (technology
 # first) and IMAGE in the environment. Cells show as grey outlines, macros as
-# blue obstructions, hard blockages in red and ports in orange.
+# blue obstructions, hard blockages in red and ports in orange. ROUTING=1
+# adds the signal wires of M2 to M7 in pale colours.
 import os
 
 import pya
@@ -14,7 +15,8 @@ config.lef_files = os.environ["LEFS"].split()
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
-config.produce_routing = False
+routing = os.environ.get("ROUTING", "0") == "1"
+config.produce_routing = routing
 config.produce_special_routing = False
 
 view = pya.LayoutView()
@@ -29,6 +31,15 @@ colours = {
     "M5.PIN": 0xe08000,
     "M6.PIN": 0xe08000,
 }
+if routing:
+    colours.update({
+        "M2": 0xc8e6c8,
+        "M3": 0xc8d2f0,
+        "M4": 0xf0d2c8,
+        "M5": 0xe6c8f0,
+        "M6": 0xf0f0b4,
+        "M7": 0xb4f0f0,
+    })
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
@@ -37,7 +48,7 @@ while not layers.at_end():
     if name in colours:
         node.fill_color = colours[name]
         node.frame_color = colours[name]
-        node.dither_pattern = 0 if name in ("M4.OBS", "PLACEMENT_BLK") else 1
+        node.dither_pattern = 0 if name in ("M4.OBS", "PLACEMENT_BLK") or "." not in name else 1
     layers.next()
 
 view.set_config("background-color", "#ffffff")

@@ -104,12 +104,14 @@ proc clock_report {file} {
     set limit [expr {max(0.05 * $period, 30.0)}]
     set times [dict create]
     set port_times [dict create]
+    set port_names [dict create]
     dict for {pin corners} $pins {
       set name [get_full_name [$pin instance]]
       dict for {corner time} $corners {
         dict lappend times $corner [expr {$time * 1e12}]
         if {[dict exists $ports $name]} {
           dict lappend port_times $corner [expr {$time * 1e12}]
+          dict lappend port_names $corner $name
         }
       }
     }
@@ -128,6 +130,13 @@ proc clock_report {file} {
           [expr {$worst > $limit ? "MISS" : "met"}]]
         puts $out $line
         puts "Clocks $line"
+
+        # The five port registers farthest from the mean
+        set ranked [lsort -real -decreasing -index 0 [lmap value $spread name [dict get $port_names $corner] {
+          list [expr {abs($value - $mean)}] $value $name}]]
+        foreach entry [lrange $ranked 0 4] {
+          puts $out [format "    %6.1f ps  %s" [lindex $entry 1] [lindex $entry 2]]
+        }
       }
     }
   }

@@ -207,6 +207,8 @@ dict for {domain_name macros} $streams {
 
 puts "CTS: [llength $hung] macro clock pins hung on the register tree"
 
+source $::env(PROJECT_DIR)/flow/tcl/scan_reorder.tcl
+
 # ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
@@ -240,7 +242,7 @@ timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt
 # ----------------------------------------------------------------------------
 # Early arrivals, which the fast corner sets
 set out [open $::env(REPORTS_DIR)/4_macro_clocks.rpt w]
-puts $out [format "%-62s %5s %8s %8s %8s %8s" macro depth clock_ps first_ps last_ps lead_ps]
+puts $out [format "%-62s %5s %8s %8s %8s %8s %8s" macro depth clock_ps first_ps last_ps lead_ps hold_ps]
 set leads {}
 foreach entry $hung {
   lassign $entry inst net registers
@@ -248,8 +250,10 @@ foreach entry $hung {
   set times [lmap register $registers {early_arrival [iterm_pin [$register findITerm CLK]]}]
   set first [tcl::mathfunc::min {*}$times]
   lappend leads [expr {$first - $arrival}]
-  puts $out [format "%-62s %5d %8.1f %8.1f %8.1f %8.1f" [string map {\\ ""} [$inst getName]] \
-    [llength [tree_path [[$inst findITerm clk] getNet]]] $arrival $first [tcl::mathfunc::max {*}$times] [lindex $leads end]]
+  set hold [tcl::mathfunc::min {*}[lmap pin [get_pins "[$inst getName]/*"] {
+    expr {[get_property $pin direction] eq "input" && [get_name $pin] ne "clk" ? [get_property $pin slack_min] : [continue]}}]]
+  puts $out [format "%-62s %5d %8.1f %8.1f %8.1f %8.1f %8.1f" [string map {\\ ""} [$inst getName]] \
+    [llength [tree_path [[$inst findITerm clk] getNet]]] $arrival $first [tcl::mathfunc::max {*}$times] [lindex $leads end] $hold]
 }
 close $out
 puts [format "CTS: macro clock leads %.1f to %.1f ps over their earliest driving register" \

@@ -162,10 +162,26 @@ proc plan::macro_place {lane slot kind} {
     set y [expr {$y1 - $height}]
     set orient [expr {$east ? "MY" : "R0"}]
   } else {
-    set y $y0
+    set y [expr {$y0 + [south_lift]}]
     set orient [expr {$east ? "R180" : "MX"}]
   }
   return [list $x $y $orient]
+}
+
+# The core height keeps the north row's pins on the M4 tracks. The south row
+# is mirrored, so its pins sit at the macro height less their own offset, and
+# flush with the core edge they fell half a pitch between the tracks, where
+# the router found no access. The row moves up by the part of a pitch that
+# puts them back on the tracks.
+proc plan::south_lift {} {
+  set master [master]
+  set box [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tracks [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set pin [expr {[[[ord::get_db_block] getCoreArea] yMin] + [$master getHeight] - $centre}]
+  return [um [expr {($first - $pin) % $pitch}]]
 }
 
 # Channels as {x_low x_high} from west to east, the same in both rows.
