@@ -3,8 +3,9 @@ Run record
 ==========
 
 Each row is one run of the flow that decided something. WNS, TNS and hold
-are the flow's own figures at SS (setup) and FF (hold) with ideal clocks
-before the clock tree. Area is the placed standard-cell and macro area.
+are the flow's own figures at SS (setup) and FF (hold), with ideal clocks up
+to placement and the built tree from the clock tree on. Area is the placed
+standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +43,36 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 33,418
      - 52,651
+   * - R03
+     - ac8243e
+     - 3
+     - detailed placement
+     - +151.2
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - not recorded
+     - 51,225
+   * - R03
+     - ac8243e
+     - 3
+     - clock tree
+     - +11.7
+     - 0
+     - +4.2
+     - not run
+     - not run
+     - not recorded
+     - 55,598
+   * - C01
+     - 50f86ad
+     - 3
+     - own checks on damaged copies
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
