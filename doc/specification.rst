@@ -35,7 +35,7 @@ Lanes                    3                     3 or 4 accepted
 Streams                  6                     2 x ``LANES``
 Counter macros           18                    3 per stream
 Throughput               2.7 Gbit/s            900 Mbit/s per lane
-Placed instances         51,225                run R03, before the clock tree
+Placed instances         51,102                run R03, before the clock tree
 Core                     321.408 x 200.88 um   run R02
 =======================  ====================  ===============================
 

@@ -47,13 +47,13 @@ standard-cell and macro area.
      - ac8243e
      - 3
      - detailed placement
-     - +151.2
+     - +134.9
      - 0
-     - +5.0
+     - +2.9
      - 0
      - not run
      - not recorded
-     - 51,225
+     - 51,102
    * - R03
      - ac8243e
      - 3

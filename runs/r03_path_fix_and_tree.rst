@@ -19,16 +19,18 @@ of setup uncertainty are given below, against R02.
 ==========================  ===========  ===========
 Figure                      R02          R03
 ==========================  ===========  ===========
-Worst setup at SS           +1.1 ps      +151.2 ps
-Worst hold at FF            +2.5 ps      +5.0 ps
-Placed instances            52,651       51,225
+Worst setup at SS           +1.1 ps      +134.9 ps
+Worst hold at FF            +2.5 ps      +2.9 ps
+Placed instances            52,651       51,102
 SLVT instances              1            0
 ==========================  ===========  ===========
 
-A rerun of the placement with the same RTL and the scan reorder of the
-clock tree stage in progress gave +134.9 ps at SS and 51,102 instances. Its
-worst path now ends on the write data of a macro, 14 stages from the
-registered one-hot slot select of the update stage:
+The figures are those of the placement rerun on the committed RTL. An earlier
+placement gave +151.2 ps with 51,225 instances, but it started while the
+store was still being edited and most likely read an intermediate version of
+it, so it is not counted. The clock tree of section 2 was built on that
+earlier placement. The worst path now ends on the write data of a macro, 14
+stages from the registered one-hot slot select of the update stage:
 
 .. code-block:: text
 
