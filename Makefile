@@ -61,7 +61,7 @@ ROUTE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/grt.sha flow/back_end.mk
 FINAL_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/route.sha flow/back_end.mk flow/tcl/final_prepare.tcl
 
 .PHONY: flow synth floorplan gplace place cts grt route final ci-flow flow-checks check-fail-demo placed-image \
-	layout-image congestion clean-flow
+	layout-image routed-timing congestion clean-flow
 
 flow: place placed-image congestion
 
@@ -115,6 +115,9 @@ SLOW_LIBS  = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: /
 FLOORPLAN_CHECK = ODB=$(CHECK_ODB) GLOBAL=$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),1,0) SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+FLOORPLAN_CHECK_FINAL = ODB=$(RESULTS)/6_final.odb GLOBAL=0 SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
 flow-checks:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_constraints.py --odb $(CHECK_ODB) --libs "$(SLOW_LIBS)" --threads $(NUM_CORES) \
@@ -161,6 +164,14 @@ placed-image: place
 	DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/placed.png LEFS="$(LEFS)" \
 	  klayout -b -r scripts/placed_image.py 2>&1 | grep -v "No mapping" || true
 	@test -s $(REPORTS)/placed.png && echo "placed image: $(REPORTS)/placed.png"
+
+# Timing of the routed block on its extracted parasitics, every corner
+FAST_LIBS = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+
+routed-timing: final
+	ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_BASE=$(REPORTS)/6_routed \
+	  $(OPENROAD) scripts/routed_timing.tcl 2>&1 | tee $(REPORTS)/6_routed_timing.log | grep "^Timing\|^Clocks"
 
 # Picture of any stage's database, for example IMAGE_STAGE=4_cts
 IMAGE_STAGE ?= 3_place
@@ -218,3 +229,30 @@ scan-sim:
 
 scan-sim-fault:
 	$(SCAN_SIM) --fault swap --out $(OWN_CHECKS)/scan-$(SCAN_STAGE)-swap
+
+# Floorplan, threshold mix and scan rules on the routed block
+floorplan-final: final
+	@mkdir -p $(OWN_CHECKS)
+	$(FLOORPLAN_CHECK_FINAL) 2>&1 | tee $(OWN_CHECKS)/check_floorplan_final.log
+
+scan-final: final
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed block
+# ----------------------------------------------------------------------------
+# The command runs every check of the configuration, and the own scripts run
+# whatever its verdict, so one pass gives every open item.
+SIGNOFF_OUT ?= build/signoff/leine_rce
+
+.PHONY: signoff signoff-run own-checks floorplan-final scan-final
+
+signoff: final
+	python3 scripts/ci_steps.py signoff-run own-checks
+
+signoff-run: final
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/leine_rce.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+
+own-checks: final
+	python3 scripts/ci_steps.py fourstate scan-final floorplan-final

@@ -377,6 +377,24 @@ stopped taking words sampled before the reset. While the notice is up, the
 core refuses commands and the ring side drops the commands it holds, so a
 write that a core reset overtakes is undone.
 
+5.4 Clock trees
+---------------
+
+Each clock gets an H-tree of LVT BUFx12 buffers, built with clock wires
+estimated on M5. The clock gates are the sinks of the upper tree, and the
+registers below each gate get a tree of their own, balanced with delay
+buffers. The macro clock pins are not sinks of the tree builder. Each stream
+instead has two BUFx12 at the core edge, one in the channel that P and M0
+share and one in the channel of M1, and each drives the clock pins of the
+macros beside it. Such a buffer hangs on the lowest net of its stream's gated
+tree that lies above the registers that drive the macro inputs, and it is
+moved up the tree until the macros lead those registers by 25 ps at FF
+(section 9.4).
+
+After the tree the constraints are read again, so that the port budgets count
+from the mean clock arrival at the registers. The registers on port paths
+must lie within 55 ps of that mean (5% of the period).
+
 
 6. Scan
 =======
@@ -389,6 +407,12 @@ the ``ring_clk`` flops. Each chain runs west to east, from its ``scan_in`` pin
 on the west edge to its ``scan_out`` pin on the east edge. No chain ends on
 the first stage of a synchronizer, so that no scan output port is driven from
 a flop that samples an asynchronous input.
+
+After the clock tree, each chain is put in a new order that keeps its flops
+and ports. It takes its flops leaf net by leaf net, the leaves from west to
+east in steps of 30 um and, within a step, from the latest clock arrival to
+the earliest. A shift path then mostly runs between flops of one leaf or into
+an earlier clock, which keeps the hold buffers of the shift paths few.
 
 The macros are not part of any chain. Their chip enable and write enable are
 forced low while ``scan_en`` is high, so a shift never reads or writes them.
@@ -457,7 +481,10 @@ track grid. The width steps by the 0.054 um site.
 -------------------------
 
 The macros form two rows, one along the north edge and one along the south
-edge, each flush with its core edge. A spine runs from west to east between
+edge. The north row is flush with its core edge. The south row stands
+0.024 um above its core edge, because the mirrored macros put their pins at
+the macro height less their offset in the macro, and only that lift puts them
+on the M4 tracks. A spine runs from west to east between
 them. The slices are centred in the core, so lane ``L`` owns the slice that
 starts about 41 + 82 L um from the west die edge (run R02). The macros of its
 slot 0 stream sit in the north row, and those of its slot 1 stream in the
@@ -599,15 +626,14 @@ arrival.
 
 The macro inputs need 50 ps of hold plus 8 ps of uncertainty, against about
 41 ps of clock-to-output from the registers that drive them at FF. Each macro
-clock pin is therefore taken from a point of the tree one or two levels above
-the leaves of those registers, so that it arrives at least 25 ps earlier than
-they do at FF. Delaying the macro clock instead would make the hold worse. The
-early clock costs the address paths 25 ps of setup, of which about 750 ps are
-estimated at SS, and the read paths gain the same time. Hold buffers on the
-2,484 macro inputs (138 on each of the 18 macros) would cost 2,500 to 5,000
-cells, so their count and the
-macro clock arrivals are reported after clock tree synthesis and after
-routing.
+clock pin therefore arrives at least 25 ps earlier at FF than the earliest
+register that drives its inputs, through the macro clock buffers of section
+5.4. Delaying the macro clock instead would make the hold worse. The early
+clock costs the address and write data paths 25 ps or more of setup, and the
+read paths gain the same time. Hold buffers on the 2,484 macro inputs (138 on
+each of the 18 macros) would cost 2,500 to 5,000 cells, so their count and
+the macro clock arrivals are reported after clock tree synthesis and after
+routing (flow report ``4_macro_clocks.rpt`` and the run records).
 
 9.5 Crossings
 -------------

@@ -65,6 +65,17 @@ standard-cell and macro area.
      - not run
      - not recorded
      - 55,598
+   * - R04
+     - ac8243e
+     - 3
+     - global route
+     - +1.0
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 34,016
+     - 55,714
    * - C01
      - 50f86ad
      - 3

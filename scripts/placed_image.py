@@ -48,7 +48,7 @@ while not layers.at_end():
     if name in colours:
         node.fill_color = colours[name]
         node.frame_color = colours[name]
-        node.dither_pattern = 0 if name in ("M4.OBS", "PLACEMENT_BLK") or "." not in name else 1
+        node.dither_pattern = 0 if name in ("M4.OBS", "PLACEMENT_BLK") or name.startswith("M") and "." not in name else 1
     layers.next()
 
 view.set_config("background-color", "#ffffff")
