@@ -40,7 +40,7 @@ DESIGN_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_CONFIG) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
-	WORK_HOME=$(CURDIR)/$(BUILD) \
+	WORK_HOME=$(abspath $(BUILD)) \
 	FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(shell command -v openroad) \
@@ -165,9 +165,9 @@ placed-image: place
 	  klayout -b -r scripts/placed_image.py 2>&1 | grep -v "No mapping" || true
 	@test -s $(REPORTS)/placed.png && echo "placed image: $(REPORTS)/placed.png"
 
-# Timing of the routed block on its extracted parasitics, every corner
 FAST_LIBS = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 
+# Timing of the routed block on its extracted parasitics, every corner
 routed-timing: final
 	ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_BASE=$(REPORTS)/6_routed \
@@ -189,6 +189,30 @@ congestion: place
 
 clean-flow:
 	rm -rf "$$(readlink -m $(BUILD))"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's model is written in a session of its own, because with both
+# corners loaded the fast model takes the slow clock-to-output delays. The PDK
+# has one extraction rule set, so one SPEF serves both corners.
+HANDOFF := build/handoff
+HANDOFF_VIEW = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) \
+	$(OPENROAD) flow/tcl/handoff_view.tcl
+
+.PHONY: handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	CORNER=slow LIBS="$(SLOW_LIBS)" $(HANDOFF_VIEW) 2>&1 | tee $(HANDOFF)/handoff_slow.log
+	CORNER=fast LIBS="$(FAST_LIBS)" $(HANDOFF_VIEW) 2>&1 | tee $(HANDOFF)/handoff_fast.log
+	for mode in func shift; do \
+	  printf 'foreach lib {%s} {read_liberty $$lib}\nread_db %s\nset ::clock_tree_built 1\nread_sdc flow/constraints/%s.sdc\nwrite_sdc %s\n' \
+	    "$(SLOW_LIBS)" $(RESULTS)/6_final.odb $$mode $(HANDOFF)/leine_rce_$$mode.sdc | $(OPENROAD) > $(HANDOFF)/sdc_$$mode.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/leine_rce.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/leine_rce.spef
+	cp $(RESULTS)/6_final.odb $(HANDOFF)/leine_rce.odb
 
 # ----------------------------------------------------------------------------
 # Model, function sign-off and continuous integration
@@ -245,6 +269,10 @@ scan-final: final
 # whatever its verdict, so one pass gives every open item.
 SIGNOFF_OUT ?= build/signoff/leine_rce
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff signoff-run own-checks floorplan-final scan-final
 
 signoff: final
@@ -252,7 +280,7 @@ signoff: final
 
 signoff-run: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/leine_rce.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/leine_rce.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 
 own-checks: final
 	python3 scripts/ci_steps.py fourstate scan-final floorplan-final
