@@ -94,10 +94,13 @@ switch $break {
   }
   orient {
     set inst [lindex $macros 0]
+    # The box object follows the instance, so its corner is kept as numbers.
     set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
     $inst setPlacementStatus PLACED
     $inst setOrient [expr {[$inst getOrient] in {R0 MX} ? "MY" : "R0"}]
-    $inst setLocation [$box xMin] [$box yMin]
+    $inst setLocation $x0 $y0
     $inst setPlacementStatus FIRM
   }
   pin {
