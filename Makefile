@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	YOSYS_EXE=$(shell command -v yosys)
 
 COMMON_INPUTS    := $(DESIGN_JSON) flow/config.mk flow/constraints scripts/stage_stamp.py
-SYNTH_INPUTS     := $(COMMON_INPUTS) $(RTL) scripts/cell_count.py
+SYNTH_INPUTS     := $(COMMON_INPUTS) $(RTL) scripts/cell_count.py flow/tcl/synth_memories.tcl
 FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(STAMPS)/synth.sha flow/tcl/plan.tcl flow/tcl/floorplan_size.tcl \
 	flow/tcl/pins.tcl flow/tcl/scan_swap.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl flow/tcl/pdn_finish.tcl
 GPLACE_INPUTS    := $(COMMON_INPUTS) $(STAMPS)/floorplan.sha flow/tcl/scan_stitch.tcl

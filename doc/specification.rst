@@ -406,7 +406,8 @@ the ``clk`` flops in horizontal bands from south to north, and chain 15 takes
 the ``ring_clk`` flops. Each chain runs west to east, from its ``scan_in`` pin
 on the west edge to its ``scan_out`` pin on the east edge. No chain ends on
 the first stage of a synchronizer, so that no scan output port is driven from
-a flop that samples an asynchronous input.
+a flop that samples an asynchronous input. The first stages are found by
+name, as the register ``stage1`` of ``rce_sync`` and ``rce_reset_sync``.
 
 After the clock tree, each chain is put in a new order that keeps its flops
 and ports. It takes its flops leaf net by leaf net, the leaves from west to
@@ -476,6 +477,11 @@ Die                 328.32 x 205.2 um   core plus a margin for the edge rails
 The height steps by 2.16 um, which is eight rows of 0.27 um and a whole
 number of M4 tracks, so that the pins of the north macro row stay on the M4
 track grid. The width steps by the 0.054 um site.
+
+The outline was fixed at RTL freeze at 93 steps (321.408 x 200.88 um), from
+the 7,250.5 um2 of cells of run R04, which gave 50.39% starting utilization.
+A later synthesis keeps that outline and moves only the utilization, and the
+floorplan script warns when the synthesized area would give another step.
 
 8.2 Macro rows and slices
 -------------------------

@@ -46,6 +46,7 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE         :=
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export SYNTH_REPEATABLE_BUILD  = 1
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/tcl/synth_memories.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -71,7 +72,10 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.55
+# The cells fill only a fifth of the free core. At 0.55 the spine's 10 um
+# tiles reached 79% and detailed routing took three hours, so the placer
+# spreads them into the channels and the spine's ends.
+export PLACE_DENSITY         = 0.42
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100

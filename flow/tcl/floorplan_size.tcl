@@ -35,6 +35,13 @@ set above [expr {$steps + 1}]
 if {abs($above * $above * $step_x * $step_y - $core_area) < abs($steps * $steps * $step_x * $step_y - $core_area)} {
   set steps $above
 }
+
+# The outline was fixed at RTL freeze (93 steps, 321.408 x 200.88 um), so a
+# later synthesis only moves the starting utilization.
+if {$steps != $plan::frozen_steps} {
+  utl::warn FLW 907 "floorplan: the synthesized area gives $steps steps, the frozen outline $plan::frozen_steps"
+}
+set steps $plan::frozen_steps
 set core_width  [expr {round($steps * $step_x * 1000.0) / 1000.0}]
 set core_height [expr {round($steps * $step_y * 1000.0) / 1000.0}]
 set start_util  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

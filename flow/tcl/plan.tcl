@@ -8,6 +8,7 @@ namespace eval plan {
   variable min_margin   15.0
   variable utilization  0.50
   variable aspect       1.6
+  variable frozen_steps 93
 }
 
 proc plan::dbu {} {

@@ -56,31 +56,6 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Where a data pin comes from, through buffers and inverters: a port name or
-# a register instance.
-proc data_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [list port [$bterm getName]]
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
-      return [list register $inst]
-    }
-    set input [single_input $inst]
-    if {$input eq ""} {
-      return {}
-    }
-    set net [$input getNet]
-  }
-  return {}
-}
-
 # ----------------------------------------------------------------------------
 # Scan flops by domain
 # ----------------------------------------------------------------------------
@@ -101,17 +76,11 @@ dict for {inst root} $domain {
   }
 }
 
-# A synchronizer's first stage takes a foreign register or an asynchronous
-# reset port. It must not end a chain, or scan_out would become a second load.
-proc first_stage {inst domain} {
-  lassign [data_source [$inst findITerm D]] kind source
-  if {$kind eq "port"} {
-    return [expr {$source in {rst_n ring_rst_n}}]
-  }
-  if {$kind eq "register" && [dict exists $domain $source]} {
-    return [expr {[dict get $domain $source] ne [dict get $domain $inst]}]
-  }
-  return 0
+# A synchronizer's first stage is the register stage1 of rce_sync or
+# rce_reset_sync, whose D samples a foreign register or a reset port. It must
+# not end a chain, or scan_out would become a second load of it.
+proc first_stage {inst} {
+  return [string match *stage1* [$inst getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -192,7 +161,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
   # Keep a synchronizer's first stage off the end of the chain.
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![first_stage [lindex $flops $index] $domain]} {
+    if {![first_stage [lindex $flops $index]]} {
       break
     }
   }
