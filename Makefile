@@ -60,7 +60,7 @@ GRT_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/back_end.mk flow/tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/grt.sha flow/back_end.mk
 FINAL_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/route.sha flow/back_end.mk flow/tcl/final_prepare.tcl
 
-.PHONY: flow synth floorplan gplace place cts grt route final ci-flow flow-checks check-fail-demo placed-image \
+.PHONY: flow synth floorplan gplace place cts grt route final repair ci-flow flow-checks check-fail-demo placed-image \
 	layout-image routed-timing congestion clean-flow
 
 flow: place placed-image congestion
@@ -106,6 +106,28 @@ final: private DESIGN_CONFIG = flow/back_end.mk
 final: route
 	@$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(DONT_USE),do-final do-gds)
 
+# Hold repair on the routed block, an ECO on the routed database. Its result
+# is a flow variant of its own, whose final report and GDS the flow writes.
+REPAIR         := $(BUILD)/results/asap7/leine_rce/repair
+REPAIR_REPORTS := $(BUILD)/reports/asap7/leine_rce/repair
+REPAIR_INPUTS  := $(COMMON_INPUTS) $(STAMPS)/final.sha flow/back_end.mk flow/tcl/route_repair.tcl \
+	flow/tcl/routed_session.tcl flow/tcl/timing_report.tcl flow/tcl/final_prepare.tcl
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+FILL_CELLS      = $(shell $(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+
+repair: private DESIGN_CONFIG = flow/back_end.mk
+repair: final
+	@$(STAMP) check $(STAMPS)/repair.sha --output $(REPAIR)/6_final.gds --value "$(DONT_USE) $(NUM_CORES) $(TOOLS)" \
+	  $(REPAIR_INPUTS) || { \
+	  rm -f $(STAMPS)/repair.sha && rm -rf $(REPAIR) $(REPAIR_REPORTS) && mkdir -p $(REPAIR) $(REPAIR_REPORTS) && \
+	  ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) REPORTS=$(REPAIR_REPORTS) OUTPUT=$(REPAIR)/6_1_fill.odb \
+	    $(OPENROAD) flow/tcl/route_repair.tcl 2>&1 | tee $(REPAIR_REPORTS)/5_4_repair.log && \
+	  cp $(RESULTS)/6_final.sdc $(REPAIR)/6_1_fill.sdc && \
+	  $(ORFS) FLOW_VARIANT=repair DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds && \
+	  $(STAMP) write $(STAMPS)/repair.sha --value "$(DONT_USE) $(NUM_CORES) $(TOOLS)" $(REPAIR_INPUTS); }
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -115,7 +137,7 @@ SLOW_LIBS  = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: /
 FLOORPLAN_CHECK = ODB=$(CHECK_ODB) GLOBAL=$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),1,0) SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-FLOORPLAN_CHECK_FINAL = ODB=$(RESULTS)/6_final.odb GLOBAL=0 SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
+FLOORPLAN_CHECK_FINAL = ODB=$(REPAIR)/6_final.odb GLOBAL=0 SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 flow-checks:
@@ -168,10 +190,10 @@ placed-image: place
 FAST_LIBS = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 
 # Timing of the routed block on its extracted parasitics, every corner
-routed-timing: final
-	ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_BASE=$(REPORTS)/6_routed \
-	  $(OPENROAD) scripts/routed_timing.tcl 2>&1 | tee $(REPORTS)/6_routed_timing.log | grep "^Timing\|^Clocks"
+routed-timing: repair
+	ODB=$(REPAIR)/6_final.odb SDC=$(REPAIR)/6_final.sdc SPEF=$(REPAIR)/6_final.spef \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPORT_BASE=$(REPAIR_REPORTS)/6_routed \
+	  $(OPENROAD) scripts/routed_timing.tcl 2>&1 | tee $(REPAIR_REPORTS)/6_routed_timing.log | grep "^Timing\|^Clocks"
 
 # Picture of any stage's database, for example IMAGE_STAGE=4_cts
 IMAGE_STAGE ?= 3_place
@@ -197,22 +219,22 @@ clean-flow:
 # corners loaded the fast model takes the slow clock-to-output delays. The PDK
 # has one extraction rule set, so one SPEF serves both corners.
 HANDOFF := build/handoff
-HANDOFF_VIEW = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) \
+HANDOFF_VIEW = ODB=$(REPAIR)/6_final.odb SPEF=$(REPAIR)/6_final.spef VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) \
 	$(OPENROAD) flow/tcl/handoff_view.tcl
 
 .PHONY: handoff
 
-handoff: final
+handoff: repair
 	mkdir -p $(HANDOFF)
 	CORNER=slow LIBS="$(SLOW_LIBS)" $(HANDOFF_VIEW) 2>&1 | tee $(HANDOFF)/handoff_slow.log
 	CORNER=fast LIBS="$(FAST_LIBS)" $(HANDOFF_VIEW) 2>&1 | tee $(HANDOFF)/handoff_fast.log
 	for mode in func shift; do \
 	  printf 'foreach lib {%s} {read_liberty $$lib}\nread_db %s\nset ::clock_tree_built 1\nread_sdc flow/constraints/%s.sdc\nwrite_sdc %s\n' \
-	    "$(SLOW_LIBS)" $(RESULTS)/6_final.odb $$mode $(HANDOFF)/leine_rce_$$mode.sdc | $(OPENROAD) > $(HANDOFF)/sdc_$$mode.log || exit 1; \
+	    "$(SLOW_LIBS)" $(REPAIR)/6_final.odb $$mode $(HANDOFF)/leine_rce_$$mode.sdc | $(OPENROAD) > $(HANDOFF)/sdc_$$mode.log || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/leine_rce.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/leine_rce.spef
-	cp $(RESULTS)/6_final.odb $(HANDOFF)/leine_rce.odb
+	cp $(REPAIR)/6_final.gds $(HANDOFF)/leine_rce.gds
+	cp $(REPAIR)/6_final.spef $(HANDOFF)/leine_rce.spef
+	cp $(REPAIR)/6_final.odb $(HANDOFF)/leine_rce.odb
 
 # ----------------------------------------------------------------------------
 # Model, function sign-off and continuous integration
@@ -238,7 +260,8 @@ ci:
 # check then fails on the damaged part.
 OWN_CHECKS ?= build/own-checks
 SCAN_STAGE ?= 3_place
-SCAN_SIM    = python3 scripts/scan_shift_sim.py --odb $(RESULTS)/$(SCAN_STAGE).odb --chains $(REPORTS)/scan_chains.txt
+SCAN_ODB   ?= $(RESULTS)/$(SCAN_STAGE).odb
+SCAN_SIM    = python3 scripts/scan_shift_sim.py --odb $(SCAN_ODB) --chains $(REPORTS)/scan_chains.txt
 
 .PHONY: fourstate fourstate-fault scan-sim scan-sim-fault
 
@@ -255,12 +278,12 @@ scan-sim-fault:
 	$(SCAN_SIM) --fault swap --out $(OWN_CHECKS)/scan-$(SCAN_STAGE)-swap
 
 # Floorplan, threshold mix and scan rules on the routed block
-floorplan-final: final
+floorplan-final: repair
 	@mkdir -p $(OWN_CHECKS)
 	$(FLOORPLAN_CHECK_FINAL) 2>&1 | tee $(OWN_CHECKS)/check_floorplan_final.log
 
-scan-final: final
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final
+scan-final: repair
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final SCAN_ODB=$(REPAIR)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed block
@@ -275,12 +298,12 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run own-checks floorplan-final scan-final
 
-signoff: final
+signoff: repair
 	python3 scripts/ci_steps.py signoff-run own-checks
 
-signoff-run: final
+signoff-run: repair
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/leine_rce.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 
-own-checks: final
+own-checks: repair
 	python3 scripts/ci_steps.py fourstate scan-final floorplan-final

@@ -4,8 +4,9 @@ Run record
 
 Each row is one run of the flow that decided something. WNS, TNS and hold
 are the flow's own figures at SS (setup) and FF (hold), with ideal clocks up
-to placement and the built tree from the clock tree on. Area is the placed
-standard-cell and macro area.
+to placement and the built tree from the clock tree on. From R05 on they are
+the sign-off command's, on extracted parasitics. DRC counts the router's
+markers. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +75,17 @@ standard-cell and macro area.
      - +5.0
      - 0
      - not run
+     - 34,016
+     - 55,714
+   * - R05
+     - 5709a0a
+     - 3
+     - GDS, full sign-off
+     - +16.7
+     - 0
+     - -34.0
+     - 0
+     - 0
      - 34,016
      - 55,714
    * - C01

@@ -16,7 +16,10 @@ BENCH = "tests/fourstate/fourstate_tb.sv"
 # A fault removes the reset of one control register and names the output
 # that must then be reported unknown.
 FAULTS = {
-    "tvalid_reset": ("rtl/rce_packer.sv", "    if (rst) begin\n      out_beat.valid <= 1'b0;\n    end\n", "m_byt_tvalid"),
+    "tvalid_reset": ("rtl/rce_packer.sv",
+                     "    if (rst) begin\n      out_beat.valid <= 1'b0;\n      out_beat.last  <= 1'b0;\n",
+                     "    if (rst) begin\n      out_beat.last  <= 1'b0;\n",
+                     "m_byt_tvalid"),
 }
 
 
@@ -33,13 +36,13 @@ def main():
     # Sources as design.json lists them, one of them damaged in fault mode
     files = [str(ROOT / name) for name in json.loads((ROOT / "design.json").read_text())["files"]]
     if args.fault:
-        name, text, _ = FAULTS[args.fault]
+        name, text, replacement, _ = FAULTS[args.fault]
         source = (ROOT / name).read_text()
         if source.count(text) != 1:
             print(f"FOURSTATE ERROR fault {args.fault}: the reset to remove is not found once in {name}")
             sys.exit(1)
         damaged = out / pathlib.Path(name).name
-        damaged.write_text(source.replace(text, ""))
+        damaged.write_text(source.replace(text, replacement))
         files = [str(damaged) if path == str(ROOT / name) else path for path in files]
 
     binary = out / "fourstate.vvp"
@@ -65,7 +68,7 @@ def main():
         sys.exit(0 if passed and simulated.returncode == 0 else 1)
 
     # A fault counts as caught only if its own output is reported.
-    output = FAULTS[args.fault][2]
+    output = FAULTS[args.fault][3]
     if any(line.startswith(f"FAIL {output}:") for line in lines):
         print(f"fault {args.fault}: caught, {output} reported unknown")
         sys.exit(0)

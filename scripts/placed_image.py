@@ -4,7 +4,8 @@
 # Run as: klayout -b -r scripts/placed_image.py with DEF, LEFS (technology
 # first) and IMAGE in the environment. Cells show as grey outlines, macros as
 # blue obstructions, hard blockages in red and ports in orange. ROUTING=1
-# adds the signal wires of M2 to M7 in pale colours.
+# shows the signal wires of M2 to M7 in place of the cells, since fill cells
+# cover every free row of a routed block.
 import os
 
 import pya
@@ -32,13 +33,14 @@ colours = {
     "M6.PIN": 0xe08000,
 }
 if routing:
+    del colours["OUTLINE"]
     colours.update({
-        "M2": 0xc8e6c8,
-        "M3": 0xc8d2f0,
-        "M4": 0xf0d2c8,
-        "M5": 0xe6c8f0,
-        "M6": 0xf0f0b4,
-        "M7": 0xb4f0f0,
+        "M2": 0x60b060,
+        "M3": 0x6080d0,
+        "M4": 0xd08060,
+        "M5": 0xa060c0,
+        "M6": 0xc0b040,
+        "M7": 0x40c0c0,
     })
 layers = view.begin_layers()
 while not layers.at_end():

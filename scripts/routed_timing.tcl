@@ -2,31 +2,11 @@
 # routed_timing.tcl : timing and clocks of the routed block by corner
 # ============================================================================
 # Run as: openroad -no_init -exit scripts/routed_timing.tcl with ODB, SDC,
-# SPEF (optional), SLOW_LIBS, FAST_LIBS and REPORT_BASE in the environment. The SPEF is
-# read for each corner, since one reading serves only the first.
-
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(ODB)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# Without SPEF the placement gives estimated parasitics.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
+# SPEF (optional), SLOW_LIBS, FAST_LIBS, PLATFORM_DIR and REPORT_BASE in the
+# environment.
 
 set ::env(PROJECT_DIR) [file normalize [file join [file dirname [info script]] ..]]
+source $::env(PROJECT_DIR)/flow/tcl/routed_session.tcl
 source $::env(PROJECT_DIR)/flow/tcl/timing_report.tcl
 source $::env(PROJECT_DIR)/flow/tcl/clock_report.tcl
 

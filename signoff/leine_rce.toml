@@ -5,13 +5,15 @@ include = "signoff/leine_rce.limits.toml"
 design  = "design.json"
 patience = 4
 
-# Working runs may point at an earlier stage or another results folder
+# The routed block is the hold-repaired variant. Working runs may point at
+# the base folder and an earlier stage.
 [vars]
-results = "build/flow/results/asap7/leine_rce/base"
+base    = "build/flow/results/asap7/leine_rce/base"
+results = "build/flow/results/asap7/leine_rce/repair"
 stage   = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb   = "$results/$stage.odb"
 gds   = "$results/$stage.gds"
 
