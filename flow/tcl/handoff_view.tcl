@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 set corner   $::env(CORNER)
 set view_dir [file normalize $::env(VIEW_DIR)]
+set spef     [expr {[info exists ::env(SPEF)] ? [file normalize $::env(SPEF)] : ""}]
 file mkdir $view_dir
 
 foreach lib $::env(LIBS) {
@@ -47,8 +48,8 @@ set_load 0 [all_outputs]
 # Parasitics
 # ----------------------------------------------------------------------------
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  puts "Handoff $corner: parasitics from $::env(SPEF)"
+  read_spef $spef
+  puts "Handoff $corner: parasitics from $spef"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
