@@ -66,7 +66,10 @@ run is named by its ``+test`` value.
      - Each macro clock pin arrives at least 25 ps earlier at FF than the
        registers that drive its inputs.
      - clock tree and routing runs, which report the macro clock arrivals
-       and the hold buffers on macro input nets. Not yet run.
+       and the hold buffers on macro input nets. After routing (R05) the
+       macro clocks lead by 32.1 to 67.3 ps at FF, the worst macro input
+       hold is +33.4 ps, and none of the 1,192 hold buffers is on a macro
+       input path.
    * - DR-5
      - The host writes FLUSH bit 2 and reads FLUSH in the next packet. The
        shadow was refreshed only every 64 ring cycles, so the read returned
