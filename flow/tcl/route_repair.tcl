@@ -45,8 +45,23 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
 set count [llength [$block getInsts]]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
 repair_timing -hold -hold_margin 5 -verbose
+
+# Only the new buffers are legalized. The cells of the routed block stay
+# where they are, so that their wires stay valid.
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 puts "Repair: [expr {[llength [$block getInsts]] - $count}] instances added"
 
