@@ -88,6 +88,17 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 34,016
      - 55,714
+   * - R06
+     - 3090452
+     - 3
+     - routed hold repair, stopped
+     - not run
+     - not run
+     - +5.0 (flow timer)
+     - 0
+     - 1,261
+     - not recorded
+     - 56,433
    * - C01
      - 50f86ad
      - 3

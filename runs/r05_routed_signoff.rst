@@ -171,4 +171,4 @@ samples them, and 50,096 markers of 17 rules that stock blocks also break
 were not judged. The layout was traced for LVS without device extraction,
 because the PDK has no LVS deck. Power and IR drop rest on the macros'
 Liberty and the 3 mW per macro of the specification, so both are estimates.
-The hold misses are repaired in run R06.
+Run R06 took up the hold misses.

@@ -44,9 +44,39 @@ move now.
 2. Detailed route
 =================
 
-The incremental detailed route runs on 8 threads. Its first iteration took
-58 minutes and left 2,020 markers, because the router reworks every tile of
-the die even for 1,434 nets. The later iterations, the final report, the GDS
-and the sign-off run of the repaired block were still to come when this
-record was written, so ``signoff/pending`` still lists the hold misses of
-R05.
+The incremental detailed route ran on 8 threads and was stopped after its
+second iteration, because it did not converge in the time left. Its progress
+is given below.
+
+=========  ===========  ==========
+Iteration  Violations   Time (min)
+=========  ===========  ==========
+0          2,020        51
+1          1,261        43
+=========  ===========  ==========
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     M4
+   EOL                  0      1      0      0
+   Metal Spacing      467    765      3      1
+   Short                0     10      0      2
+   eolKeepOut           0     12      0      0
+
+The router works through every tile of the die, even for 1,434 nets, so each
+iteration costs nearly as much as one of the full route. Almost all markers
+are metal spacing on M1 and M2. The new buffers stand where fill stood, under
+M2 wires that were routed over the fill, and the incremental route keeps
+those wires. No final report, GDS or sign-off run was made, so
+``signoff/pending`` still lists the hold misses of R05.
+
+3. Findings
+===========
+
+The hold misses should be closed before detailed routing. The routed clocks
+arrived about 80 ps earlier at SS than the clock tree stage estimated, and
+not by the same amount on every branch, so hold paths repaired with 5 ps of
+margin opened again by up to 34 ps. The next pass needs a clock wire
+estimate that matches the routed tree, or more hold margin before routing.
+A repair on the routed database should then meet only a few endpoints, and
+it must also take the wires of the nets that cross the new buffers.
