@@ -114,7 +114,7 @@ final: route
 REPAIR         := $(BUILD)/results/asap7/leine_rce/repair
 REPAIR_REPORTS := $(BUILD)/reports/asap7/leine_rce/repair
 REPAIR_INPUTS  := $(COMMON_INPUTS) $(STAMPS)/final.sha flow/back_end.mk flow/tcl/route_repair.tcl flow/tcl/vt_swap.tcl \
-	flow/tcl/routed_session.tcl flow/tcl/timing_report.tcl flow/tcl/final_prepare.tcl
+	flow/tcl/routed_eco.tcl flow/tcl/routed_session.tcl flow/tcl/timing_report.tcl flow/tcl/final_prepare.tcl
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 
 repair: private DESIGN_CONFIG = flow/back_end.mk
@@ -139,7 +139,8 @@ SLOW_LIBS  = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: /
 FLOORPLAN_CHECK = ODB=$(CHECK_ODB) GLOBAL=$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),1,0) SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-FLOORPLAN_CHECK_FINAL = ODB=$(REPAIR)/6_final.odb GLOBAL=0 SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
+FINAL_ODB = $(REPAIR)/6_final.odb
+FLOORPLAN_CHECK_FINAL = ODB=$(FINAL_ODB) GLOBAL=0 SYNTH_CELLS=$(REPORTS)/synth_cells.txt FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 flow-checks:
@@ -313,8 +314,17 @@ floorplan-final: repair
 	@mkdir -p $(OWN_CHECKS)
 	$(FLOORPLAN_CHECK_FINAL) 2>&1 | tee $(OWN_CHECKS)/check_floorplan_final.log
 
+# Outline, macros and threshold mix of the ECO block
+floorplan-eco: private FINAL_ODB = $(ECO)/6_final.odb
+floorplan-eco: eco
+	@mkdir -p $(OWN_CHECKS)
+	$(FLOORPLAN_CHECK_FINAL) 2>&1 | tee $(OWN_CHECKS)/check_floorplan_eco.log
+
 scan-final: repair
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final SCAN_ODB=$(REPAIR)/6_final.odb
+
+scan-eco: eco
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=eco SCAN_ODB=$(ECO)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed block
@@ -327,10 +337,13 @@ SIGNOFF_OUT ?= build/signoff/leine_rce
 # main figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-run own-checks floorplan-final scan-final
+.PHONY: signoff signoff-run own-checks floorplan-final scan-final floorplan-eco scan-eco
 
+# The frozen block first, then the PDK revision ECO made from it. Every step
+# runs whatever the verdict of the steps before it.
 signoff: repair
-	python3 scripts/ci_steps.py signoff-run routed-timing own-checks handoff
+	python3 scripts/ci_steps.py signoff-run routed-timing own-checks handoff frozen-revised-signoff \
+	  eco-signoff-run eco-routed-timing eco-own-checks handoff-eco eco-changes eco-slack
 
 signoff-run: repair
 	@mkdir -p $(dir $(SIGNOFF_OUT))

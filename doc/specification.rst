@@ -647,7 +647,9 @@ misses, the leaf buffer that clocks its launching flop may take RVT, which
 delays that leaf by about 7 ps at FF, if the worst hold of the block gets no
 worse and setup keeps 5 ps. A threshold swap keeps the cell's pins and outline,
 so it changes no wire. A swap is undone where it would leave a net that the
-cell drives above 300 ps of slew, 20 ps inside the 320 ps limit.
+cell drives above 300 ps of slew, 20 ps inside the 320 ps limit. What the
+swaps leave takes HB delay cells in a routed ECO (section 12.2), with 2 ps
+of margin.
 
 9.2 Stage estimates
 -------------------
@@ -797,3 +799,49 @@ signed-off routed database, removes every banned instance and closes on the
 new capacitance, inside the frozen outline, pins and macro placement and under
 the same limits. The base design uses LVT flops and clock gates and keeps its
 whitespace, so that the swap has room.
+
+12.1 ECO steps
+--------------
+
+The ECO is a stage of its own on a copy of the repaired routed database, so
+that the frozen block is still rebuilt unchanged from its RTL. The function
+does not change, so the ECO has no RTL patch. Its steps are listed below.
+
+==================  =========================================================
+Step                Action
+==================  =========================================================
+Extraction          the frozen block on the revised extraction rules
+Banned cells        each banned instance takes its LVT twin, or else its RVT
+                    twin, with the same pins and outline
+Threshold swaps     hold and setup as in the routed repair (section 9.1), and
+                    the driver of a net over the slew limit takes SLVT where
+                    that alone mends the net
+Repair              slew and capacitance by buffering or sizing, setup by
+                    sizing only, hold by HB delay cells
+Routing             the routed ECO of section 12.2
+Checks              no banned cell, SLVT on at most 28% of the instances, and
+                    every clock tree cell unchanged
+==================  =========================================================
+
+A banned cell that a repair brings back is swapped to its twin again. The
+stage fails where a repair would change a clock tree cell, because the tree
+keeps its structure.
+
+12.2 Routed ECO
+---------------
+
+New and resized cells are legalized while every other cell is locked, and
+they are kept off the M1 and M2 wires of other nets where the rows allow.
+The nets whose pins changed, and those whose M1 or M2 wires cross a changed
+cell, lose their wires and are routed again inside their old guides. Wires
+on M3 and above stay. For the detailed route, the die and the gcell grid
+shrink to a window around the nets to route, because the router visits every
+tile of the die in each sweep, and one sweep of the whole block took 51
+minutes on 8 threads in run R06. The guides of nets more than 10 um outside the window
+are taken off for the route, and every such net must keep its wires exactly.
+The clock nets' non-default rules are lifted for the route, because the
+router reads the tapered ends of routed clock wires back against the double
+spacing. A pin without an access point (DRT-1231), or a net that the router rips
+up across the window's edge (DRT-0255), makes its net lose its wires too,
+and the route starts again in a window that takes the net in. The stage fails on any routing
+violation that is left.

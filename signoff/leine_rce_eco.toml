@@ -21,10 +21,11 @@ synth = "$base/1_2_yosys.v"
 odb   = "$eco/6_final.odb"
 gds   = "$eco/6_final.gds"
 
-# Only sizes, buffers and threshold swaps may differ from the frozen block.
+# Only sizes, buffers and threshold swaps may differ from the frozen block,
+# and the clock tree keeps its cells, places and sinks.
 [frozen]
 start = "$frozen/6_final.odb"
-keep  = ["ports", "logic", "pins", "pin_order", "outline"]
+keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # Revised extraction rules at every corner
 [[corner]]

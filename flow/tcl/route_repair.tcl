@@ -26,18 +26,28 @@ puts "Repair: $swaps cells swapped to SLVT"
 set swaps [vt_swap::launch_leaves 2 5]
 puts "Repair: $swaps leaf buffers swapped to RVT"
 
-# Hold buffers are left out, since their detailed route did not finish in
-# time on runs R06 and R07. R06 still had 1,261 markers after two iterations
-# (94 minutes), and R07 had 2,547 halfway through its first iteration when
-# the router was killed for memory (28.4 GB) beside a sign-off run. What the
-# swaps leave stays a listed miss.
 set remaining [llength [find_timing_paths -path_delay min -group_path_count 10000 \
   -endpoint_path_count 1 -slack_max 0]]
 puts "Repair: $remaining hold endpoints left after the swaps"
 
 # ----------------------------------------------------------------------------
-# Write
+# Hold buffers
 # ----------------------------------------------------------------------------
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT)
+# What the swaps leave takes HB delay cells in an ECO on the routed
+# database, with the 2 ps of margin that the swaps keep. New nets carry no
+# extracted parasitics and are estimated from the platform's wire values
+# until the final report extracts them.
+if {$remaining > 0} {
+  source $::env(PROJECT_DIR)/flow/tcl/routed_eco.tcl
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  routed_eco::begin
+  set added [routed_eco::hold_buffers 2 repair_hold]
+  set remaining [llength [find_timing_paths -path_delay min -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  puts "Repair: $added hold cells added, $remaining hold endpoints left"
+  routed_eco::finish $::env(OUTPUT) $::env(REPORTS)
+} else {
+  global_connect
+  check_placement -verbose
+  write_db $::env(OUTPUT)
+}

@@ -266,3 +266,56 @@ proc vt_swap::launch_leaves {margin guard} {
   }
   return $swaps
 }
+
+# The driver of a net over the slew limit takes its SLVT twin, which drives
+# harder on the same pins and outline. The swap stands only when it brings
+# the net under its limit and keeps hold at the cell above the guard, and a
+# net that it cannot mend is left to sizing. Returns the number of swaps.
+proc vt_swap::slew {guard} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $cell] || $limit < [dict get $drivers $cell]} {
+        dict set drivers $cell $limit
+      }
+    }
+  }
+
+  set swaps 0
+  dict for {name limit} $drivers {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {![swappable $inst 0]} {
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    set new [twin $old SL]
+    if {$new eq ""} {
+      puts "Vt slew: $name ($old) has no allowed SLVT twin"
+      continue
+    }
+    set slew_before [drive_slew $name]
+    set hold_before [pin_slack $inst slack_min]
+    replace_cell [get_cells $name] $new
+    set slew_after [drive_slew $name]
+    set hold_after [pin_slack $inst slack_min]
+    if {$slew_after >= $limit || ($hold_after < $guard && $hold_after < $hold_before)} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+      puts [format "Vt slew: %s kept at %s (slew %.1f ps, hold %.1f ps)" $name $old $slew_after $hold_after]
+      continue
+    }
+    puts [format "Vt slew: %s to %s, slew %.1f to %.1f ps" $name [get_name $new] $slew_before $slew_after]
+    incr swaps
+  }
+  return $swaps
+}
