@@ -342,7 +342,7 @@ SIGNOFF_ARGS ?=
 # The frozen block first, then the PDK revision ECO made from it. Every step
 # runs whatever the verdict of the steps before it.
 signoff: repair
-	python3 scripts/ci_steps.py signoff-run routed-timing own-checks handoff frozen-revised-signoff \
+	python3 scripts/ci_steps.py signoff-run routed-timing own-checks handoff-frozen frozen-revised-signoff \
 	  eco-signoff-run eco-routed-timing eco-own-checks handoff-eco eco-changes eco-slack
 
 signoff-run: repair

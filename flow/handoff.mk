@@ -45,9 +45,11 @@ cp $(1)/6_final.spef $(2)/leine_rce.spef
 cp $(1)/6_final.odb $(2)/leine_rce.odb
 endef
 
-.PHONY: handoff handoff-eco handoff-fault abstract-check abstract-check-eco abstract-check-fault
+.PHONY: handoff handoff-frozen handoff-eco handoff-fault abstract-check abstract-check-eco abstract-check-fault
 
-handoff: repair
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: repair
 	$(call handoff_views,$(REPAIR),$(HANDOFF_FROZEN))
 
 handoff-eco: eco
