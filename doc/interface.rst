@@ -513,10 +513,12 @@ value.
 10.2 Hand-off views
 -------------------
 
-The hand-off views of the frozen block are written from the repaired routed
-database by ``make handoff`` into ``build/handoff/leine_rce``. The views of
-the ECO block are written the same way by ``make handoff-eco`` into
-``build/handoff/leine_rce_eco``. Each folder holds the files listed below.
+``make handoff`` writes the hand-off views of the frozen block from its
+repaired routed database into ``build/handoff/leine_rce``, and those of the
+ECO block from the ECO's routed database into ``build/handoff/leine_rce_eco``
+(``make handoff-frozen`` and ``make handoff-eco`` write one each). Each
+folder holds the files listed below, and the ECO block's SPEF is extracted
+on the revised rules.
 
 ==========================  ==========  =========================================
 File                        Corner      Content
@@ -602,7 +604,11 @@ clock pin to the register clock pins. The figures of the routed block are
 given below in ps, as the mean over the registers of each clock with the
 earliest and latest arrival. They were measured by ``make routed-timing``
 (the clock report of the repaired block) on run R09, in which the macros are
-left out.
+left out. The repaired block of run R10 differs from R09's by threshold
+swaps only, two of them on leaf buffers of ``clk``, and its insertion delays
+were not written down here. The ECO block's insertion delays on the revised
+rules (``make eco-routed-timing``) are not given yet: no report of them
+from run R13 was kept.
 Each model also gives the earliest and latest insertion delay of each clock
 in the clock tree path arcs of its clock pin.
 

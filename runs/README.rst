@@ -187,6 +187,50 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 34,096
      - 55,755
+   * - R11
+     - f7ea4b6
+     - 3
+     - make signoff from an empty build folder, stopped for lack of memory in detailed route
+     - +7.0 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 2,067 after iteration 1
+     - not recorded
+     - not recorded
+   * - R12
+     - before 7373969
+     - 3
+     - routed hold-cell ECO, trial on a copy of R08
+     - +15.0 (flow timer)
+     - not recorded
+     - +0.9 (flow timer)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - R13
+     - 7373969
+     - 3
+     - PDK revision ECO on R10, ECO sign-off read PASS
+     - +19.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - not recorded
+     - 55,774
+   * - R14
+     - 5abeab9
+     - 3
+     - make signoff from an empty build folder, stopped in detailed route for time
+     - +7.0 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 2,067 after iteration 1
+     - not recorded
+     - not recorded
    * - C01
      - 50f86ad
      - 3
