@@ -5,8 +5,9 @@ R14 Clean-checkout make signoff, stopped in detailed route for time
 Run R14 was the second ``make signoff SIGNOFF_ARGS=--record`` from a fresh
 clone (commit 5abeab9) with an empty build folder, on a new machine, with
 nothing else running beside the detailed route. It started at 15:28 UTC and
-was stopped in the third detailed routing iteration, when the time left
-for the run ran out, so it gave no verdict.
+was stopped in detailed routing after its third iteration (1,053
+violations, about 47 minutes into the route), when the time left for the run ran
+out, so it gave no verdict.
 
 1. What it reproduced
 =====================
@@ -23,7 +24,8 @@ byte for byte:
 
 The global route database differs in its bytes from R11's (a7397bfb...),
 but its figures are the same, and so were the first two iterations of the
-router (what makes the bytes differ was not looked into):
+router; R11 was stopped in the third. What makes the bytes differ was not
+looked into.
 
 .. code-block:: text
 
@@ -34,6 +36,8 @@ router (what makes the bytes differ was not looked into):
    [INFO DRT-0267] cpu time = 02:40:29, elapsed time = 00:14:57, memory = 25047.43 (MB), peak = 28092.99 (MB)
    [INFO DRT-0199]   Number of violations = 2067.
    [INFO DRT-0267] cpu time = 03:40:18, elapsed time = 00:19:38, memory = 28117.44 (MB), peak = 31339.57 (MB)
+   [INFO DRT-0199]   Number of violations = 1053.
+   [INFO DRT-0267] cpu time = 01:51:04, elapsed time = 00:10:23, memory = 27170.89 (MB), peak = 31339.57 (MB)
 
 2. What was not done
 ====================
