@@ -600,23 +600,30 @@ The M8 straps under them belong to the grid of the block and are not pins.
 
 The timing models contain the clock trees of the block, so the chip
 balances its clock tree against the insertion delay of each clock, from the
-clock pin to the register clock pins. The figures of the routed block are
-given below in ps, as the mean over the registers of each clock with the
-earliest and latest arrival. They were measured by ``make routed-timing``
-(the clock report of the repaired block) on run R09, in which the macros are
-left out. The repaired block of run R10 differs from R09's by threshold
-swaps only, two of them on leaf buffers of ``clk``, and its insertion delays
-were not written down here. The ECO block's insertion delays on the revised
-rules (``make eco-routed-timing``) are not given yet: no report of them
-from run R13 was kept.
+clock pin to the register clock pins. The figures below are in ps, the
+mean over the registers of each clock with the earliest and latest arrival.
+They were measured by ``make routed-timing`` (the clock report of the
+repaired frozen block) and ``make eco-routed-timing`` (the ECO block on the
+revised extraction rules), both in run R15, with the macros left out.
 Each model also gives the earliest and latest insertion delay of each clock
 in the clock tree path arcs of its clock pin.
+
+Frozen block:
 
 ============  ==========  ==============  ==========  ==============
 Clock         SS mean     SS range        FF mean     FF range
 ============  ==========  ==============  ==========  ==============
 ``clk``       565.0       516.3 to 651.9  344.9       315.7 to 412.0
 ``ring_clk``  170.6       157.6 to 181.6  99.7        90.3 to 109.0
+============  ==========  ==============  ==========  ==============
+
+ECO block on the revised PDK:
+
+============  ==========  ==============  ==========  ==============
+Clock         SS mean     SS range        FF mean     FF range
+============  ==========  ==============  ==========  ==============
+``clk``       572.8       524.2 to 662.2  349.5       319.8 to 418.9
+``ring_clk``  173.2       159.8 to 184.4  101.1       91.4 to 110.6
 ============  ==========  ==============  ==========  ==============
 
 10.6 Port budgets

@@ -231,6 +231,28 @@ markers. Area is the placed standard-cell and macro area.
      - 2,067 after iteration 1
      - not recorded
      - not recorded
+   * - R15
+     - ea2230b
+     - 3
+     - make signoff from an empty build folder, frozen block SIGNOFF PASS; release PASS
+     - +28.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 33,784.6
+     - 55,773
+   * - R15
+     - ea2230b
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF PASS; release PASS
+     - +19.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 33,784.8
+     - 55,774
    * - C01
      - 50f86ad
      - 3
