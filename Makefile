@@ -198,6 +198,14 @@ routed-timing: repair
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPORT_BASE=$(REPAIR_REPORTS)/6_routed \
 	  $(OPENROAD) scripts/routed_timing.tcl 2>&1 | tee $(REPAIR_REPORTS)/6_routed_timing.log | grep "^Timing\|^Clocks"
 
+# A probe, not a repair: the leaf buffers whose RVT twins would give every
+# macro clock its lead over the driving registers, tried in one session on
+# the repaired block, with the worst hold and setup before and after.
+macro-lead-probe: repair
+	ODB=$(REPAIR)/6_final.odb SDC=$(REPAIR)/6_1_fill.sdc SPEF=$(REPAIR)/6_final.spef \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/macro_lead_probe.tcl 2>&1 | tee $(REPAIR_REPORTS)/6_macro_lead_probe.log | grep "^Probe"
+
 # Hold slack lost from the global-route estimate to the routed parasitics, by
 # clock skew at global route. The global route is run again for its estimate.
 DRIFT := $(BUILD)/drift

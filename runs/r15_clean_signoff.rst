@@ -185,6 +185,30 @@ missed on both blocks (frozen 135.7 and 96.3 ps, ECO block 138.0 and
 sign-off command does not judge either; both stand as own rows in
 ``signoff/pending`` with their causes.
 
+A probe after the run (``make macro-lead-probe``, commit of this record,
+on R15's repaired block, writing no database) looked at the two macros
+under 25 ps, both in the store of lane 0, stream 1. Their earliest driving
+registers (the ``pick`` registers of each macro, ``clear_run`` and
+``port_blocked``, 306.1 to 306.7 ps at FF against macro clocks of 282.4
+and 282.1 ps) hang on two buffers of the tree stage's leaf-delay step,
+``leaf_delay_buffer_70`` and ``_71`` (BUFx12, LVT). With both at their RVT
+twins, in that session only:
+
+.. code-block:: text
+
+   Probe before: worst hold 2.0 ps, worst setup 28.0 ps
+   Probe after gen_lane[0].u_lane/g_stream[1].u_store/g_macro[0].u_sram/u_ram: lead 25.9 ps, hold at inputs 31.2 ps
+   Probe after gen_lane[0].u_lane/g_stream[1].u_store/g_macro[1].u_sram/u_ram: lead 26.3 ps, hold at inputs 30.1 ps
+   Probe after: worst hold 2.0 ps, worst setup 28.0 ps
+
+So two threshold swaps, with no wire change, would meet the lead on the
+frozen block by the flow timer, with the block's worst hold and setup
+unchanged. The hold at these macros' inputs does not move, since its worst
+paths start elsewhere. The swaps are not part of ``make repair``: adding
+them changes the signed-off block, which then needs its sign-off, ECO and
+release runs again. They are the next step for this item, and the ECO
+block (lead 23.8 ps) would inherit them.
+
 6. Fault runs on this build
 ===========================
 
