@@ -114,7 +114,8 @@ final: route
 REPAIR         := $(BUILD)/results/asap7/leine_rce/repair
 REPAIR_REPORTS := $(BUILD)/reports/asap7/leine_rce/repair
 REPAIR_INPUTS  := $(COMMON_INPUTS) $(STAMPS)/final.sha flow/back_end.mk flow/tcl/route_repair.tcl flow/tcl/vt_swap.tcl \
-	flow/tcl/routed_eco.tcl flow/tcl/routed_session.tcl flow/tcl/timing_report.tcl flow/tcl/final_prepare.tcl
+	flow/tcl/routed_eco.tcl flow/tcl/routed_session.tcl flow/tcl/timing_report.tcl flow/tcl/final_prepare.tcl \
+	scripts/macro_drivers.tcl
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 
 repair: private DESIGN_CONFIG = flow/back_end.mk

@@ -25,6 +25,9 @@ set swaps [vt_swap::repair setup 5 2 0]
 puts "Repair: $swaps cells swapped to SLVT"
 set swaps [vt_swap::launch_leaves 2 5]
 puts "Repair: $swaps leaf buffers swapped to RVT"
+source $::env(PROJECT_DIR)/scripts/macro_drivers.tcl
+set swaps [vt_swap::macro_leads 25.0 5]
+puts "Repair: $swaps leaf buffers swapped to RVT for the macro clock lead"
 
 set remaining [llength [find_timing_paths -path_delay min -group_path_count 10000 \
   -endpoint_path_count 1 -slack_max 0]]

@@ -6,7 +6,9 @@
 # and, when asked, on launching scan flops. Setup takes SLVT on logic only,
 # and never at the smallest drive of a function, since the kit revision bans
 # those cells and every SLVT flop. Clock tree cells keep LVT, except a leaf
-# buffer that launches a hold miss which no swap on its path can mend.
+# buffer that launches a hold miss which no swap on its path can mend, and a
+# leaf buffer of the earliest registers that drive a macro whose clock leads
+# them by less than the specification's 25 ps.
 #
 # An RVT cell drives more weakly, and in run R07 the swaps took 15 pins to
 # 325.1 ps of slew at SS against the 320 ps limit. A swap is undone when
@@ -263,6 +265,69 @@ proc vt_swap::launch_leaves {margin guard} {
     puts [format "Vt leaf: %s to %s for %s, hold %.1f to %.1f ps, worst setup %.1f ps" \
       $buffer $new $end_name $before $after $setup_after]
     incr swaps
+  }
+  return $swaps
+}
+
+# A macro clock must lead the registers that drive the macro's inputs by the
+# lead target at FF (macro_drivers, from scripts/macro_drivers.tcl). For a
+# macro short of it, the LVT leaf buffers of the registers inside the target
+# take their RVT twins, which delays those registers' clocks. The swaps of a
+# macro stand when its lead grows, the worst hold of the block is no worse
+# and setup keeps the guard or its value before. Returns the number of swaps.
+proc vt_swap::macro_leads {target guard} {
+  set swaps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [macro_drivers $name] clock regs
+    set lead [expr {[lindex $regs 0 0] - $clock}]
+    if {$lead >= $target} {
+      continue
+    }
+    set leaves {}
+    foreach item $regs {
+      lassign $item arrival register
+      if {$arrival - $clock >= $target} {
+        break
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $register/CLK]] -filter "direction == output"]
+      set leaf [get_full_name [get_cells -of_objects $driver]]
+      set old [get_property [get_cells $leaf] ref_name]
+      if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} $old] && [lsearch -exact -index 0 $leaves $leaf] < 0} {
+        lappend leaves [list $leaf $old]
+      }
+    }
+    if {$leaves eq ""} {
+      puts [format "Vt macro: %s lead %.1f ps, no LVT leaf buffer to swap" [string map {\\ ""} $name] $lead]
+      continue
+    }
+    set hold_before  [worst min]
+    set setup_before [worst max]
+    foreach item $leaves {
+      lassign $item leaf old
+      regsub {_L$} $old _R new
+      replace_cell [get_cells $leaf] [lindex [get_lib_cells */$new] 0]
+    }
+    lassign [macro_drivers $name] clock regs
+    set lead_after  [expr {[lindex $regs 0 0] - $clock}]
+    set hold_after  [worst min]
+    set setup_after [worst max]
+    set names [lmap item $leaves {lindex $item 0}]
+    if {$lead_after <= $lead || $hold_after < $hold_before || ($setup_after < $guard && $setup_after < $setup_before)} {
+      foreach item $leaves {
+        lassign $item leaf old
+        replace_cell [get_cells $leaf] [lindex [get_lib_cells */$old] 0]
+      }
+      puts [format "Vt macro: %s kept at LVT (lead %.1f ps, hold %.1f ps, setup %.1f ps): %s" \
+        [string map {\\ ""} $name] $lead_after $hold_after $setup_after $names]
+      continue
+    }
+    puts [format "Vt macro: %s lead %.1f to %.1f ps, worst hold %.1f ps, worst setup %.1f ps, RVT leaves %s" \
+      [string map {\\ ""} $name] $lead $lead_after $hold_after $setup_after $names]
+    incr swaps [llength $leaves]
   }
   return $swaps
 }
