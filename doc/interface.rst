@@ -604,7 +604,8 @@ clock pin to the register clock pins. The figures below are in ps, the
 mean over the registers of each clock with the earliest and latest arrival.
 They were measured by ``make routed-timing`` (the clock report of the
 repaired frozen block) and ``make eco-routed-timing`` (the ECO block on the
-revised extraction rules), both in run R15, with the macros left out.
+revised extraction rules), in run R15 and again in run R16, which gave
+the same figures, with the macros left out.
 Each model also gives the earliest and latest insertion delay of each clock
 in the clock tree path arcs of its clock pin.
 

@@ -253,6 +253,28 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 33,784.8
      - 55,774
+   * - R16
+     - 0a2f25e
+     - 3
+     - repair to sign-off from R15's stamps, macro clock lead step; frozen block SIGNOFF PASS
+     - +28.0
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 33,784.6
+     - 55,773
+   * - R16
+     - 0a2f25e
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF PASS
+     - +19.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 33,784.8
+     - 55,774
    * - C01
      - 50f86ad
      - 3

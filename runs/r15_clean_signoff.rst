@@ -209,6 +209,9 @@ them changes the signed-off block, which then needs its sign-off, ECO and
 release runs again. They are the next step for this item, and the ECO
 block (lead 23.8 ps) would inherit them.
 
+Run R16 then made them a step of ``make repair`` and signed both blocks off
+again.
+
 6. Fault runs on this build
 ===========================
 

@@ -6,11 +6,11 @@ leine_rce,core_area_um2,64564.4
 leine_rce,die_area_um2,67371.3
 leine_rce,excepted_endpoints,2652
 leine_rce,exceptions,10
-leine_rce,hold_slack_ns,0.001716
+leine_rce,hold_slack_ns,0.00143
 leine_rce,lane_mbps,900
 leine_rce,max_delays_ns,19.111
 leine_rce,period_ns,1.111
-leine_rce,power_mw,108.081
+leine_rce,power_mw,108.079
 leine_rce,setup_slack_ns,0.027966
 leine_rce,synth_cells,54458
 leine_rce,timed_endpoints,45546
@@ -26,7 +26,7 @@ leine_rce_eco,hold_slack_ns,0.002895
 leine_rce_eco,lane_mbps,900
 leine_rce_eco,max_delays_ns,19.111
 leine_rce_eco,period_ns,1.111
-leine_rce_eco,power_mw,108.242
+leine_rce_eco,power_mw,108.241
 leine_rce_eco,setup_slack_ns,0.019827
 leine_rce_eco,synth_cells,54458
 leine_rce_eco,timed_endpoints,45546
