@@ -391,8 +391,9 @@ tree that lies above the registers that drive the macro inputs, and it is
 moved up the tree until the macros lead those registers by 25 ps at FF
 (section 9.4). Where the routed block leaves a macro short of that lead,
 the routed repair gives the LVT leaf buffers of its earliest driving
-registers their RVT twins, which delays those registers (run R16). A register that the tree builder leaves on a net that also
-drives tree buffers is moved to the nearest leaf buffer on that net, if that
+registers their RVT twins, which delays those registers (run R16). A
+register that the tree builder leaves on a net that also drives tree
+buffers is moved to the nearest leaf buffer on that net, if that
 buffer lies within 50 um, since a clock pin on such a net can miss the 60 ps
 slew limit at TT. Registers farther away, clock gates more than 50 um from
 the buffer of their net, and leaf sinks more than 50 um from their leaf
