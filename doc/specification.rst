@@ -401,22 +401,27 @@ Step   Action
        entry gates. The macros belong to the store's copy.
 3      Sinks more than 60 um from the median of their gate's sinks get a
        copy of the gate for each group within 40 um.
-4      Every gate is placed at the centre of its sinks.
-5      The macro clock pins are taken off the tree, and the tree builder
+4      The sinks of each gate are grouped so that no straight line between
+       two sinks of a group crosses a macro, and every group but the
+       largest gets a copy of the gate. On the placement of run R15 that
+       gave 81 copies of 79 gates, most of them FIFO entry gates whose
+       registers lie on both sides of a counter store macro (run R20).
+5      Every gate is placed at the centre of its sinks.
+6      The macro clock pins are taken off the tree, and the tree builder
        builds an H-tree of LVT BUFx12 with at most 30 sinks and 50 um per
        cluster, levels balanced across the gates, and clock wires estimated
        on M5 (vertical) and M6 (horizontal).
-6      A gate with at most 30 registers below it, such as a FIFO entry
+7      A gate with at most 30 registers below it, such as a FIFO entry
        gate, drives the builder's leaf buffers itself, without the root
        buffer that the builder puts above them.
-7      Registers left on upper tree nets, far leaf sinks and off-centre leaf
+8      Registers left on upper tree nets, far leaf sinks and off-centre leaf
        buffers are handled as in section 5.5.
-8      Each ``clk`` leaf whose registers arrive at FF one BUFx12 delay
+9      Each ``clk`` leaf whose registers arrive at FF one BUFx12 delay
        (15 ps) or more before the mean of all ``clk`` registers gets BUFx12
        in series ahead of it, one for each 15 ps of the gap, and fewer where
        its registers launch paths that would keep less than 10 ps of setup
        slack at SS.
-9      The macro clocks are hung as in section 5.5.
+10     The macro clocks are hung as in section 5.5.
 =====  ======================================================================
 
 The upper nets of the tree, which drive buffers and gates, are routed on
@@ -466,8 +471,8 @@ pads every other branch to it. Once the stream gates are split, that branch
 runs from the port through about four BUFx12 levels of the upper tree to a
 sequencer gate, two or three levels to an entry gate and one leaf BUFx12 to
 the entry registers. On the tree stage's estimate the mean ``clk``
-insertion delay at SS was 427 ps and the latest register 468 ps, and on the
-global-route estimate 450 and 529 ps (run R17, trial t10). The mean must
+insertion delay at SS was 427 ps and the latest register 470 ps, and on the
+global-route estimate 438 and 478 ps (run R20, trial t14). The mean must
 be at most 450 ps at SS on the routed block.
 
 5.5 Leaves and macro clocks
@@ -480,7 +485,7 @@ at TT. Registers farther away and leaf sinks more than 50 um from their
 leaf buffer get a BUFx12 of their own at their centre, at the depth of
 their siblings, and every other leaf buffer stands at the centre of its
 sinks, so that long clock wires lie on the upper nets, which carry few
-pins. Clock gates are left where step 4 placed them.
+pins. Clock gates are left where step 5 placed them.
 
 The macro clock pins are not sinks of the tree builder. Each stream instead
 has two BUFx12 at the core edge, one in the channel that P and M0 share and

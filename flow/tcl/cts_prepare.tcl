@@ -220,6 +220,124 @@ foreach gate [clock_gates] {
 puts "CTS: $unit_clones gate copies for stream units, $far_clones for far sinks"
 
 # ----------------------------------------------------------------------------
+# Sinks on both sides of a macro
+# ----------------------------------------------------------------------------
+# The placer puts some FIFO entries of a stream on both sides of a counter
+# store macro, 84 um tall. Their gate, at the centre of its sinks, then
+# stood on the macro and was legalized to its edge, and the net from the
+# gate to the leaf buffer on the far side went round the macro: on trial
+# t10's global route, the gate of entry 12 of lane 1, stream 1 at
+# (121, 70) reached its leaf buffer at (144, 73) by way of the die's south
+# edge, about 160 um of M5 and M6, and its registers were the latest of
+# the block, 328.4 ps at FF against a mean of 268 ps (run R20). The sinks
+# of each gate are grouped so that no straight line between two sinks of a
+# group crosses a macro, and every group but the largest takes a copy of
+# the gate at its own centre.
+proc crosses_box {x1 y1 x2 y2 box} {
+  lassign $box lx ly hx hy
+  set t0 0.0
+  set t1 1.0
+  set dx [expr {double($x2 - $x1)}]
+  set dy [expr {double($y2 - $y1)}]
+  foreach {p q} [list [expr {-$dx}] [expr {$x1 - $lx}] $dx [expr {$hx - $x1}] \
+                      [expr {-$dy}] [expr {$y1 - $ly}] $dy [expr {$hy - $y1}]] {
+    if {$p == 0} {
+      if {$q < 0} {
+        return 0
+      }
+      continue
+    }
+    set t [expr {$q / $p}]
+    if {$p < 0} {
+      set t0 [expr {max($t0, $t)}]
+    } else {
+      set t1 [expr {min($t1, $t)}]
+    }
+    if {$t0 > $t1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [plan::macros] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Groups of sinks that see each other past the macros
+proc macro_sides {iterms boxes} {
+  set points [lmap iterm $iterms {[$iterm getInst] getLocation}]
+  set count  [llength $iterms]
+  set group  [lrepeat $count -1]
+  set groups {}
+  for {set seed 0} {$seed < $count} {incr seed} {
+    if {[lindex $group $seed] >= 0} {
+      continue
+    }
+    set id [llength $groups]
+    lset group $seed $id
+    set queue [list $seed]
+    set members {}
+    while {[llength $queue]} {
+      set here [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lappend members [lindex $iterms $here]
+      lassign [lindex $points $here] x1 y1
+      for {set other 0} {$other < $count} {incr other} {
+        if {[lindex $group $other] >= 0} {
+          continue
+        }
+        lassign [lindex $points $other] x2 y2
+        set blocked 0
+        foreach box $boxes {
+          if {[crosses_box $x1 $y1 $x2 $y2 $box]} {
+            set blocked 1
+            break
+          }
+        }
+        if {!$blocked} {
+          lset group $other $id
+          lappend queue $other
+        }
+      }
+    }
+    lappend groups $members
+  }
+  return $groups
+}
+
+set boxes [macro_boxes]
+set side_clones 0
+set side_gates  0
+foreach gate [clock_gates] {
+  set sinks [gate_sinks $gate]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [macro_sides $sinks $boxes]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set line "CTS: [$gate getName] keeps [llength [lindex $groups 0]] sinks; across a macro"
+  set index 0
+  foreach members [lrange $groups 1 end] {
+    set clone [clone_gate $gate side$index $members]
+    lassign [$clone getLocation] x y
+    append line [format " %d at (%.0f, %.0f)" [llength $members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+    incr side_clones
+  }
+  incr side_gates
+  puts $line
+}
+puts "CTS: $side_gates gates with sinks on both sides of a macro, $side_clones copies"
+
+# ----------------------------------------------------------------------------
 # Gate placement
 # ----------------------------------------------------------------------------
 # Every gate moves to the centre of its sinks. The placer leaves a gate
