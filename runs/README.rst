@@ -308,6 +308,17 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 33,645.1
      - 55,452
+   * - R20
+     - 30c2690, 38023a9
+     - 3
+     - global route trials on R15's placement; a gate copy for each side of a macro (t14): 74.3 ps SS, 45.9 ps FF skew at global route
+     - 0.0
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 
+     - 
    * - C01
      - 50f86ad
      - 3
