@@ -308,6 +308,17 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 33,645.1
      - 55,452
+   * - R19
+     - 30c2690
+     - 3
+     - empty build folder, tree of 7d37edf routed; stopped in the frozen sign-off (memory); routed skew 90.1 ps SS, 62.0 ps FF
+     - +24.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 
+     - 
    * - R20
      - 30c2690, 38023a9
      - 3
