@@ -330,6 +330,17 @@ markers. Area is the placed standard-cell and macro area.
      - not run
      - 
      - 
+   * - R21
+     - 38023a9
+     - 3
+     - empty build folder, tree of t14; global route 74.3 ps SS, 45.9 ps FF skew; stopped in detailed routing for R22
+     - 0.0
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 
+     - 
    * - C01
      - 50f86ad
      - 3
