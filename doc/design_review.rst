@@ -274,3 +274,89 @@ and the setup cost of the leaf delay, and found no fault there.
      - Section 5.4, ``scripts/clock_slew.tcl`` and ``scripts/hold_drift.tcl``
        follow the plan.
      - this document, ``make clock-slew``
+
+The step that copies a gate for each side of a macro (section 5.4, step 4,
+run R20) was reviewed in the same way, with its commit, the trial logs and
+global-route guides of trials t10 and t14, and no OpenROAD session. The
+findings are listed below. The reviewer found no fault in function, scan
+shift, reset or the clock gating checks of the copies, whose enable checks
+met setup at SS at global route. None of the rows is fixed in release 1.1,
+whose routed figures decide whether they matter there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-5
+     - The gates are grouped in database order, so a split stream gate is
+       grouped before its FIFO entry gates, on their placed positions. All
+       23 entry gates of each split stream then fall to the stream gate's
+       copy, and each entry gate's own copy joins the same net later,
+       whichever side it stands on. In lane 1, stream 1 that copy is
+       centred on P, at about (125, 68) um, and its nets cross P on M6,
+       the case of t10's entry 12 one level up. The router took them over
+       P in t14, but a detour would make half a FIFO late.
+     - serious
+     - Group the gates from the leaves up, on their final positions, and
+       place a gate whose centre falls on a macro on the side that holds
+       most of its sinks.
+     - a tree stage log line with the groups of every gated net after
+       placement and the gates centred on a macro (none expected)
+   * - CR-6
+     - The line test treats a macro as a wall, but the macros obstruct M1
+       to M4 only and the clock nets route on M5 and M6 across them. In
+       t10's route 11 clock nets crossed P of lane 1, stream 1 on M6, and
+       only entry 12 went round. The step cuts the clock nets over the
+       three P macros concerned from 11, 17 and 25 to 5, 6 and 4, and t14
+       has a detour with no macro in the way (entry 15 of lane 1, stream
+       0, about 150 um of guides against 43 um in t10).
+     - minor
+     - Section 5.4 says that the step relieves M6 over the macros. The
+       figures rest on one global route of the tree.
+     - the routed run's ``make routed-timing``
+   * - CR-7
+     - A pair of sinks counts as blocked when the straight line between
+       them clips a macro box, even where a path round its corner adds
+       nothing. The sequencer of lane 1, stream 1 got copies for 5 and 4
+       registers about 10 um apart, split by the corner of M1. Nothing
+       stops a single register getting a copy of its own.
+     - minor
+     - Count a pair as blocked only when both L-shaped paths cross a
+       macro, and join groups of fewer than about 8 sinks to a near one.
+     - the listing of split gates on R15's placement
+   * - CR-8
+     - The step ignores the copies that the far-sink step made. The lane
+       gate of lane 2 has a far copy for 7 registers and a side copy for
+       11 registers about 8 um apart in one channel, each with its own
+       tree.
+     - minor
+     - Let a group join an existing copy of the same gate that its sinks
+       see within 40 um.
+     - a tree stage check on copies of one gate within 40 um
+   * - CR-9
+     - Six store copies were split, and the registers taken off stand in
+       M1's channel on a small tree of their own. The macro clock step
+       counts one lead for a stream's three macros, so in lane 2, stream
+       1, where M1's earliest driver arrives 14 ps before those of P and
+       M0, P and M0 lead by 51.1 and 51.9 ps at FF (t10: 38.5 and
+       39.3 ps). That costs their write paths setup at SS. Before the
+       repair at global route 47 endpoints failed setup (worst -34.5 ps)
+       against t10's 30 (-31.3 ps).
+     - minor
+     - Leave the store copies out of the side step, or give each macro
+       clock buffer its own lead from the drivers of its own macros.
+     - ``4_macro_clocks.rpt`` of each tree stage
+   * - CR-10
+     - The record of run R20 gave the leads at the tree stage as 33.2 to
+       41.6 ps (31.3 to 41.6 in the log), named P as M0, and left out the
+       small gates (219 against 141) and leaf delay buffers (107 against
+       37) that the copies bring. Step 4 of section 5.4 promised more than
+       the code groups.
+     - minor
+     - The record and step 4 were corrected.
+     - this document and the record of run R20

@@ -401,11 +401,13 @@ Step   Action
        entry gates. The macros belong to the store's copy.
 3      Sinks more than 60 um from the median of their gate's sinks get a
        copy of the gate for each group within 40 um.
-4      The sinks of each gate are grouped so that no straight line between
-       two sinks of a group crosses a macro, and every group but the
-       largest gets a copy of the gate. On the placement of run R15 that
-       gave 81 copies of 79 gates, most of them FIFO entry gates whose
-       registers lie on both sides of a counter store macro (run R20).
+4      The sinks of each gate are grouped by chains of straight lines that
+       cross no macro, and every group but the largest gets a copy of the
+       gate. On the placement of run R15 that gave 81 copies of 79 gates,
+       most of them FIFO entry gates whose registers lie on both sides of
+       a counter store macro. The macros obstruct M1 to M4 only, but gate
+       nets across them crowd M6 there, and one was routed round the
+       macro instead (run R20).
 5      Every gate is placed at the centre of its sinks.
 6      The macro clock pins are taken off the tree, and the tree builder
        builds an H-tree of LVT BUFx12 with at most 30 sinks and 50 um per

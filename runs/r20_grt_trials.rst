@@ -27,13 +27,16 @@ A probe of the latest leaves walked their clock paths with each net's
 global-route guides. All six latest leaves of the stored route hang below
 FIFO entry gates of lane 1, stream 1 that stand in a column at x = 121.2
 um, while their leaf buffers stand at x = 144 to 146 um. The counter store
-macro M0 of that stream spans x = 123.1 to 139.8 um and y = 2.2 to 86.2
+macro P of that stream spans x = 123.1 to 139.8 um and y = 2.2 to 86.2
 um. The entry registers lie on both sides of it, the gate was placed at
 their centre, on the macro, and legalization moved it to the macro's west
-edge. The gate net of entry 12 (gate at 121.2, 70.5; far leaf buffer at
+edge. The macro obstructs M1 to M4 only, so clock nets on M5 and M6 can
+cross it, and in the same route 11 clock nets did, eight of them gate nets
+of other entries. The gate net of entry 12 (gate at 121.2, 70.5; far leaf buffer at
 144.2, 73.4) was guided down the macro's west side on M5 to y = 1.1 um,
 along the die's south edge on M6 and up the east side, about 160 um for a
-23 um gap. Its registers were the latest of the block, 328.4 ps at FF.
+23 um gap, since M6 over P at that height was taken by the nets that
+crossed. Its registers were the latest of the block, 328.4 ps at FF.
 
 .. code-block:: text
 
@@ -50,17 +53,17 @@ tree stage's estimate, which takes the straight wire, they were early.
 2. Trials
 =========
 
-=====  ===============================================  ====================  ====================  ========  ========  ========
-Trial  Change                                           clk at SS (ps)        clk at FF (ps)        Setup SS  Hold FF   Instances
-=====  ===============================================  ====================  ====================  ========  ========  ========
-t10    the tree of commit 7d37edf (run R17)             413.9 to 528.7, 114.8 245.8 to 328.4, 82.7  +7.3      +5.1      55,945
-t12    t10, a fresh global route at the end of the      413.9 to 497.8, 83.9  245.8 to 302.2, 56.5  +7.8      -32.1     55,945
+=====  ===============================================  ======================  ======================  ========  ========  =========
+Trial  Change                                           clk at SS (ps)          clk at FF (ps)          Setup SS  Hold FF   Instances
+=====  ===============================================  ======================  ======================  ========  ========  =========
+t10    the tree of commit 7d37edf (run R17)             413.9 to 528.7, 114.8   245.8 to 328.4, 82.7    +7.3      +5.1      55,945
+t12    t10, a fresh global route at the end of the      413.9 to 497.8, 83.9    245.8 to 302.2, 56.5    +7.8      -32.1     55,945
        global route stage
-t13    t10, a fresh global route before the stage's     416.9 to 552.1, 135.2 246.7 to 345.1, 98.4  +6.3      -48.0     53,907
+t13    t10, a fresh global route before the stage's     416.9 to 552.1, 135.2   246.7 to 345.1, 98.4    +6.3      -48.0     53,907
        own hold repair, registers held in place
-t14    a gate copy for each side of a macro, tree       403.5 to 477.8, 74.3  238.6 to 284.5, 45.9  0.0       +5.0      54,374
+t14    a gate copy for each side of a macro, tree       403.5 to 477.8, 74.3    238.6 to 284.5, 45.9    0.0       +5.0      54,374
        stage rerun
-=====  ===============================================  ====================  ====================  ========  ========  ========
+=====  ===============================================  ======================  ======================  ========  ========  =========
 
 t12 ran a full ``global_route`` after the stage's hold repair. Its guides
 spread ``clk`` as the probe's fresh route did, but the hold repair had been
@@ -77,11 +80,11 @@ into t14's folder, where t14's own stage overwrote them. t14's figures are
 its own: its log gives 142 capture pins with a late clock and 297 hold
 instances, where t13's gave 625 late capture pins.
 
-t12 and t13 show that a fresh route alone is no remedy: which way a gate
-net goes round a macro changes from one route to the next. t14 takes the
-cause away. The sinks of each gate are grouped so that no straight line
-between two sinks of a group crosses a macro, and every group but the
-largest gets a copy of the gate at its own centre (commit 38023a9,
+t12 and t13 show that a fresh route alone is no remedy: which gate nets
+the router takes over a macro and which round it changes from one route to
+the next. t14 takes most of those nets off the macros. The sinks of each
+gate are grouped by chains of straight lines that cross no macro, and
+every group but the largest gets a copy of the gate at its own centre (commit 38023a9,
 specification 5.4, step 4). On R15's placement that gave 81 copies of 79
 gates: the 69 FIFO entry gates of lane 1, stream 1 and of lane 2, both
 streams, three stream gates of lanes 1 and 2, six store copies whose
@@ -89,23 +92,33 @@ channel registers lie on both sides of a macro, and the lane gate of lane
 2.
 
 t14 at the tree stage: ``clk`` 396.6 to 469.7 ps at SS (73.2 ps, mean
-426.7) and 232.2 to 276.9 ps at FF (44.7 ps), 107 leaf delay buffers, macro
-clock leads 33.2 to 41.6 ps at FF. At global route the latest class is the
-stream gates' own registers (``stream``, up to 284.5 ps at FF); the FIFO
-entries end at 279.8 ps. The skewed-hold repair of the stage added 297
-instances against t10's 2,038, and the block has 1,571 fewer instances.
+426.7) and 232.2 to 276.9 ps at FF (44.7 ps). With the copies, 219 gates
+drive their leaf buffers without a root buffer (t10: 141), and the leaf
+delay step put 107 BUFx12 ahead of 107 leaves (t10: 37). The macro clock
+step left leads of 31.3 to 41.6 ps at FF, and the report after the stage's
+repair gives 31.2 to 51.9 ps. P and M0 of lane 2, stream 1 lead by 51.1
+and 51.9 ps, since M1's earliest driver arrives 14 ps before theirs. At
+global route the latest class is the stream gates' own registers
+(``stream``, up to 284.5 ps at FF); the FIFO entries end at 279.8 ps. The
+skewed-hold repair of the stage added 297 instances against t10's 2,038,
+and the block has 1,571 fewer instances.
 
 Setup at SS is 0.0 ps at global route, held there by repair at a margin of
-0. The worst path is the same as in run R18: a pick register of the store
-to the write data of its macro (``gen_lane[1].u_lane/g_stream[1].u_store/
-g_macro[1].pick[6]`` to ``g_macro[1].u_sram/u_ram``), where the macro's
-clock leads by far more at SS than at FF.
+0. Before the repair at global route, 47 endpoints failed setup at SS, the
+worst by 34.5 ps (t10: 30 endpoints, 31.3 ps). The worst path is the same
+as in run R18: a pick register of the store to the write data of its macro
+(``gen_lane[1].u_lane/g_stream[1].u_store/g_macro[1].pick[6]`` to
+``g_macro[1].u_sram/u_ram``), where the macro's clock leads by far more at
+SS than at FF.
 
 3. Decision
 ===========
 
 t14 meets the skew budget of specification 5.4 at global route, 74.3 ps
 against 100 at SS and 45.9 against 60 at FF, with the mean insertion at SS
-at 437.7 ps (at most 450). It is the tree of run R21, which routes commit
-38023a9 from an empty build folder. Run R19, which routes t10's tree
-(commit 30c2690), was left running.
+at 437.7 ps (at most 450). Its tree is that of commit 38023a9. Run R21
+built that commit from an empty build folder and was stopped in detailed
+routing, and run R22 builds commit 6a8ad5f, which has the same flow files
+and an empty pending list, as the release run. A review of the new step
+found one serious and five minor faults (LEINE-RCE Design Review, section
+3, rows CR-5 to CR-10). They are not fixed in release 1.1.
