@@ -304,7 +304,10 @@ whose routed figures decide whether they matter there.
      - serious
      - Group the gates from the leaves up, on their final positions, and
        place a gate whose centre falls on a macro on the side that holds
-       most of its sinks.
+       most of its sinks. The first part was tried in trial t15 of run
+       R20: no gate then spanned a macro, the skew at global route stayed
+       within 3 ps of t14's, and the hold repair added 1,410 instances
+       instead of 297. It was not taken.
      - a tree stage log line with the groups of every gated net after
        placement and the gates centred on a macro (none expected)
    * - CR-6

@@ -122,3 +122,34 @@ routing, and run R22 builds commit 6a8ad5f, which has the same flow files
 and an empty pending list, as the release run. A review of the new step
 found one serious and five minor faults (LEINE-RCE Design Review, section
 3, rows CR-5 to CR-10). They are not fixed in release 1.1.
+
+4. Trial t15, gates grouped from the leaves up
+==============================================
+
+After the review, a session on R15's placement that ran only the tree
+stage's first steps and wrote nothing counted the gates that still span a
+macro or stand on one once step 5 has placed them. With commit 38023a9,
+three stream gate copies (lanes 1 and 2) still had sinks on both sides of
+a macro and stood on it, with the stream gate of lane 0, stream 1, whose
+group wraps round a macro corner (CR-5, CR-7). Trial t14's code was then
+changed so that every gate is grouped after the gates below it, on their
+final places, and moves to the centre of the sinks it keeps. The same
+session then counted no gate spanning a macro and the lane 0 gate alone on
+one. Trial t15 ran ``make grt`` with that code, the tree stage rerun, on
+R15's placement.
+
+=====  ======================  ======================  ========  ========  =========  ==========
+Trial  clk at SS (ps)          clk at FF (ps)          Setup SS  Hold FF   Instances  Skew hold
+=====  ======================  ======================  ========  ========  =========  ==========
+t14    403.5 to 477.8, 74.3    238.6 to 284.5, 45.9    0.0       +5.0      54,374     297
+t15    402.3 to 479.2, 76.9    237.8 to 281.2, 43.4    +0.7      +4.9      55,309     1,410
+=====  ======================  ======================  ========  ========  =========  ==========
+
+The last column counts the instances of the stage's skewed-hold repair. In
+t15 the FIFO entries end at 265.7 ps at FF (t14: 279.8 ps), and the leaf
+delay step delayed 10 leaves instead of 107. But the stage's hold repair
+found 437 capture pins with a late clock, against 142, and added 1,410
+instances, and setup failed on 53 endpoints before repair (worst
+-31.3 ps). The skew is the same within 3 ps, so t15 was not taken into
+release 1.1, and the code is not committed. CR-5 stays open with it.
+
