@@ -341,6 +341,28 @@ markers. Area is the placed standard-cell and macro area.
      - not run
      - 
      - 
+   * - R22
+     - 6a8ad5f
+     - 3
+     - empty build folder, tree of t14; frozen block SIGNOFF FAIL on ring_clk clock pin slew (61.2 ps at TT); routed skew 65.4 ps SS, 41.1 ps FF
+     - +8.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 
+     - 
+   * - R22
+     - 6a8ad5f
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF FAIL on the same slew (64.0 ps at TT); skew 66.6 ps SS, 41.5 ps FF
+     - +8.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 
+     - 
    * - C01
      - 50f86ad
      - 3
