@@ -53,7 +53,7 @@ FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(STAMPS)/synth.sha flow/tcl/plan.tcl flow/
 	flow/tcl/pins.tcl flow/tcl/scan_swap.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl flow/tcl/pdn_finish.tcl
 GPLACE_INPUTS    := $(COMMON_INPUTS) $(STAMPS)/floorplan.sha flow/tcl/scan_stitch.tcl
 PLACE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/gplace.sha flow/tcl/place_repair.tcl flow/tcl/timing_report.tcl
-CTS_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/place.sha flow/back_end.mk flow/tcl/plan.tcl flow/tcl/cts_prepare.tcl \
+CTS_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/place.sha flow/back_end.mk flow/tcl/plan.tcl flow/tcl/cts_prepare.tcl flow/tcl/sinks.tcl \
 	flow/tcl/cts_finish.tcl flow/tcl/scan_reorder.tcl flow/tcl/clock_report.tcl flow/tcl/timing_report.tcl
 GRT_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/back_end.mk flow/tcl/grt_prepare.tcl flow/tcl/grt_finish.tcl flow/tcl/clock_report.tcl \
 	flow/tcl/timing_report.tcl
@@ -115,15 +115,29 @@ REPAIR         := $(BUILD)/results/asap7/leine_rce/repair
 REPAIR_REPORTS := $(BUILD)/reports/asap7/leine_rce/repair
 REPAIR_INPUTS  := $(COMMON_INPUTS) $(STAMPS)/final.sha flow/back_end.mk flow/tcl/route_repair.tcl flow/tcl/vt_swap.tcl \
 	flow/tcl/routed_eco.tcl flow/tcl/routed_session.tcl flow/tcl/timing_report.tcl flow/tcl/final_prepare.tcl \
-	scripts/macro_drivers.tcl
+	scripts/macro_drivers.tcl flow/tcl/clock_split.tcl flow/tcl/sinks.tcl scripts/clock_slew.tcl
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+
+# Clock pin slew at TT above which a routed leaf net has its far sinks split
+# off (flow/tcl/clock_split.tcl): 10 ps under the 60 ps limit, since the kit
+# revision added 2.8 ps to the worst leaf in run R22 and the split leaf is
+# routed again.
+CLOCK_SLEW_GUARD := 50
 
 repair: private DESIGN_CONFIG = flow/back_end.mk
 repair: final
 	@$(STAMP) check $(STAMPS)/repair.sha --output $(REPAIR)/6_final.gds --value "$(DONT_USE) $(NUM_CORES) $(TOOLS)" \
 	  $(REPAIR_INPUTS) || { \
-	  rm -f $(STAMPS)/repair.sha && rm -rf $(REPAIR) $(REPAIR_REPORTS) && mkdir -p $(REPAIR) $(REPAIR_REPORTS) && \
+	  rm -f $(STAMPS)/repair.sha && rm -rf $(REPAIR) $(REPAIR_REPORTS) && mkdir -p $(REPAIR) $(REPAIR_REPORTS)/clock_split && \
+	  ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef LIMIT=$(CLOCK_SLEW_GUARD) \
+	    OUT=$(REPAIR_REPORTS)/5_4_clock_slew_tt.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+	    $(OPENROAD) scripts/clock_slew.tcl 2>&1 | tee $(REPAIR_REPORTS)/5_4_clock_slew.log && \
 	  ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" NETS=$(REPAIR_REPORTS)/5_4_clock_slew_tt.rpt \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUTPUT=$(REPAIR)/5_4_clock.odb SPEF_OUT=$(REPAIR)/5_4_clock.spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) REPORTS=$(REPAIR_REPORTS)/clock_split \
+	    $(OPENROAD) flow/tcl/clock_split.tcl 2>&1 | tee $(REPAIR_REPORTS)/5_4_clock_split.log && \
+	  ODB=$(REPAIR)/5_4_clock.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(REPAIR)/5_4_clock.spef \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) REPORTS=$(REPAIR_REPORTS) OUTPUT=$(REPAIR)/6_1_fill.odb \
 	    $(OPENROAD) flow/tcl/route_repair.tcl 2>&1 | tee $(REPAIR_REPORTS)/5_4_repair.log && \

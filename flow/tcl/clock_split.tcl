@@ -1,0 +1,161 @@
+# ============================================================================
+# clock_split.tcl : far sinks of leaf nets over the clock slew guard
+# ============================================================================
+# Run as: openroad -no_init -exit flow/tcl/clock_split.tcl with ODB, SDC,
+# SPEF, SLOW_LIBS, FAST_LIBS, PLATFORM_DIR, PROJECT_DIR, REPORTS, NETS (the
+# report of scripts/clock_slew.tcl on the routed block), RCX_RULES, OUTPUT
+# and SPEF_OUT in the environment.
+#
+# In run R22 one ring_clk leaf reached 61.2 ps of clock pin slew at TT on
+# the routed block and 64.0 ps on the ECO block, against the 60 ps limit.
+# Its BUFx12 stood among 20 of its 30 registers; the other 10 lay in a
+# group 22 to 31 um east of it. The tree stage's estimate had put the leaf
+# well under the limit, its buffer lay 7.7 um from the centre of its sinks
+# (the tree stage centres a buffer from 10 um), and no other clock net of
+# the block passed 45 ps at TT. A larger or faster buffer was not enough:
+# with the leaf's routed wires, a BUFx16f gave 58.2 ps and the SLVT twin
+# 59.8 ps, less than the 2.8 ps that the kit revision adds.
+#
+# So the routed repair starts with this step. Each leaf net that the TT
+# report lists over the guard, a tree buffer driving registers alone, has
+# its sinks split by distance from the buffer: those farther than half the
+# largest distance, and at least 10 um, get a BUFx12 of their own at their
+# centre, on the net above the leaf buffer, beside it in the tree. Far sinks
+# more than 40 um apart form one group each. The edit is an ECO on the
+# routed database (routed_eco.tcl), and the block is extracted again, so
+# that the timing repair that follows reads the new wires.
+
+source $::env(PROJECT_DIR)/flow/tcl/routed_session.tcl
+source $::env(PROJECT_DIR)/flow/tcl/routed_eco.tcl
+source $::env(PROJECT_DIR)/flow/tcl/sinks.tcl
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set near_floor    [expr {10 * $dbu}]
+set cluster_limit [expr {40 * $dbu}]
+
+# ----------------------------------------------------------------------------
+# Nets over the guard
+# ----------------------------------------------------------------------------
+# The report ends with "clock pins N, over L ps: P on K nets", and K rows
+# must stand above it. A report that cannot be read stops the repair.
+set report [open $::env(NETS) r]
+set lines [split [string trim [read $report]] \n]
+close $report
+set summary [lindex $lines end]
+if {![regexp {^clock pins [0-9]+, over [0-9.]+ ps: [0-9]+ on ([0-9]+) nets$} $summary -> count]} {
+  error "clock_split: no summary line in $::env(NETS)"
+}
+set listed {}
+foreach line [lrange $lines 2 end-1] {
+  if {![regexp {^\s*([0-9.]+)\s+(\S+)\s+(\S+)\s+([0-9]+)\s+([0-9]+)\s+([0-9.]+)$} $line -> slew name]} {
+    error "clock_split: unread line in $::env(NETS): $line"
+  }
+  lappend listed [list $name $slew]
+}
+if {[llength $listed] != $count} {
+  error "clock_split: $::env(NETS) names $count nets but holds [llength $listed] rows"
+}
+
+# The leaf buffer and its registers, or an empty list with the reason
+proc leaf {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      return [list "" "it drives [[$inst getMaster] getName] [$inst getName], not only registers"]
+    }
+    lappend sinks $iterm
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    return [list "" "no tree buffer drives it"]
+  }
+  if {[[$driver findITerm A] getNet] eq "NULL"} {
+    return [list "" "its buffer has no input net"]
+  }
+  return [list $driver $sinks]
+}
+
+# ----------------------------------------------------------------------------
+# Split
+# ----------------------------------------------------------------------------
+if {![llength $listed]} {
+  puts "Clock split: no clock net over the guard, the block goes on as it is"
+  file copy -force $::env(ODB) $::env(OUTPUT)
+  file copy -force $::env(SPEF) $::env(SPEF_OUT)
+  exit
+}
+
+routed_eco::begin
+set added 0
+set left 0
+foreach row $listed {
+  lassign $row name slew
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "clock_split: no net $name in the database"
+  }
+  lassign [leaf $net] buffer sinks
+  if {$buffer eq ""} {
+    puts "Clock split: $name ($slew ps) left as it is: $sinks"
+    incr left
+    continue
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set reach 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+  }
+  set limit [expr {max($near_floor, $reach / 2)}]
+  set far {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $limit} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    puts [format "Clock split: %s (%s ps) left as it is: no sink beyond %.1f um of its buffer" \
+      $name $slew [expr {$limit / double($dbu)}]]
+    incr left
+    continue
+  }
+  set parent [[$buffer findITerm A] getNet]
+  foreach members [clusters $far $cluster_limit] {
+    set new [odb::dbInst_create $block $master "clock_split_buffer_$added"]
+    set output [odb::dbNet_create $block "clock_split_$added"]
+    $output setSigType CLOCK
+    [$new findITerm A] connect $parent
+    [$new findITerm Y] connect $output
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [sink_centre $members] x y
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+    puts [format "Clock split: %s (%s ps, %d sinks up to %.1f um from %s) gives %d sinks beyond %.1f um to %s at %.1f %.1f on %s" \
+      $name $slew [llength $sinks] [expr {$reach / double($dbu)}] [$buffer getName] [llength $members] \
+      [expr {$limit / double($dbu)}] [$new getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$parent getName]]
+    incr added
+  }
+}
+puts "Clock split: $added leaf buffers added on [expr {[llength $listed] - $left}] nets, $left nets left as they were"
+
+routed_eco::finish $::env(OUTPUT) $::env(REPORTS)
+
+# The timing repair reads the new wires from a fresh extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(SPEF_OUT)
