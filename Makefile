@@ -126,7 +126,7 @@ CLOCK_SLEW_GUARD := 50
 
 repair: private DESIGN_CONFIG = flow/back_end.mk
 repair: final
-	@$(STAMP) check $(STAMPS)/repair.sha --output $(REPAIR)/6_final.gds --value "$(DONT_USE) $(NUM_CORES) $(TOOLS)" \
+	@$(STAMP) check $(STAMPS)/repair.sha --output $(REPAIR)/6_final.gds --value "$(DONT_USE) $(CLOCK_SLEW_GUARD) $(NUM_CORES) $(TOOLS)" \
 	  $(REPAIR_INPUTS) || { \
 	  rm -f $(STAMPS)/repair.sha && rm -rf $(REPAIR) $(REPAIR_REPORTS) && mkdir -p $(REPAIR) $(REPAIR_REPORTS)/clock_split && \
 	  ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef LIMIT=$(CLOCK_SLEW_GUARD) \
@@ -143,7 +143,7 @@ repair: final
 	    $(OPENROAD) flow/tcl/route_repair.tcl 2>&1 | tee $(REPAIR_REPORTS)/5_4_repair.log && \
 	  cp $(RESULTS)/6_final.sdc $(REPAIR)/6_1_fill.sdc && \
 	  $(ORFS) FLOW_VARIANT=repair DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds && \
-	  $(STAMP) write $(STAMPS)/repair.sha --value "$(DONT_USE) $(NUM_CORES) $(TOOLS)" $(REPAIR_INPUTS); }
+	  $(STAMP) write $(STAMPS)/repair.sha --value "$(DONT_USE) $(CLOCK_SLEW_GUARD) $(NUM_CORES) $(TOOLS)" $(REPAIR_INPUTS); }
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -18,12 +18,14 @@
 #
 # So the routed repair starts with this step. Each leaf net that the TT
 # report lists over the guard, a tree buffer driving registers alone, has
-# its sinks split by distance from the buffer: those farther than half the
-# largest distance, and at least 10 um, get a BUFx12 of their own at their
-# centre, on the net above the leaf buffer, beside it in the tree. Far sinks
-# more than 40 um apart form one group each. The edit is an ECO on the
-# routed database (routed_eco.tcl), and the block is extracted again, so
-# that the timing repair that follows reads the new wires.
+# its sinks split by distance from the buffer. Those farther than half the
+# largest distance, and at least 10 um, are grouped within that same
+# distance, and each group of 4 or more gets a BUFx12 of its own, placed
+# beside the leaf buffer and driven from the net above it. The new pin then
+# lies next to an old one on the upper net, so that its route can keep its
+# shape, which the arrival check below holds it to. The edit is an
+# ECO on the routed database (routed_eco.tcl), and the block is extracted
+# again, so that the timing repair that follows reads the new wires.
 
 source $::env(PROJECT_DIR)/flow/tcl/routed_session.tcl
 source $::env(PROJECT_DIR)/flow/tcl/routed_eco.tcl
@@ -33,7 +35,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set near_floor    [expr {10 * $dbu}]
-set cluster_limit [expr {40 * $dbu}]
+set group_floor   4
 
 # ----------------------------------------------------------------------------
 # Nets over the guard
@@ -96,6 +98,26 @@ if {![llength $listed]} {
   exit
 }
 
+# Clock arrivals of every register
+# A register below any other leaf must keep its clock arrival within 5 ps at
+# SS and at FF. In a trial on run R22's block, a first version of this step
+# placed the new buffer at the centre of its sinks, 25 um from the leaf
+# buffer, and the router took the whole upper net round by it: five sibling
+# leaves of 150 registers then arrived 17 to 30 ps later.
+set shift_limit 5.0
+
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [get_full_name $pin] \
+      [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+set before [clock_arrivals]
+set split_pins {}
+
 routed_eco::begin
 set added 0
 set left 0
@@ -132,7 +154,14 @@ foreach row $listed {
     continue
   }
   set parent [[$buffer findITerm A] getNet]
-  foreach members [clusters $far $cluster_limit] {
+  foreach iterm $sinks {
+    lappend split_pins [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  foreach members [clusters $far $limit] {
+    if {[llength $members] < $group_floor} {
+      puts "Clock split: [llength $members] far sinks of $name stay on [$buffer getName]"
+      continue
+    }
     set new [odb::dbInst_create $block $master "clock_split_buffer_$added"]
     set output [odb::dbNet_create $block "clock_split_$added"]
     $output setSigType CLOCK
@@ -142,16 +171,20 @@ foreach row $listed {
       $iterm disconnect
       $iterm connect $output
     }
-    lassign [sink_centre $members] x y
-    $new setLocation $x $y
+    $new setLocation $buffer_x $buffer_y
     $new setPlacementStatus PLACED
-    puts [format "Clock split: %s (%s ps, %d sinks up to %.1f um from %s) gives %d sinks beyond %.1f um to %s at %.1f %.1f on %s" \
+    puts [format "Clock split: %s (%s ps, %d sinks up to %.1f um from %s) gives %d sinks beyond %.1f um to %s on %s" \
       $name $slew [llength $sinks] [expr {$reach / double($dbu)}] [$buffer getName] [llength $members] \
-      [expr {$limit / double($dbu)}] [$new getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$parent getName]]
+      [expr {$limit / double($dbu)}] [$new getName] [$parent getName]]
     incr added
   }
 }
 puts "Clock split: $added leaf buffers added on [expr {[llength $listed] - $left}] nets, $left nets left as they were"
+if {$added == 0} {
+  file copy -force $::env(ODB) $::env(OUTPUT)
+  file copy -force $::env(SPEF) $::env(SPEF_OUT)
+  exit
+}
 
 routed_eco::finish $::env(OUTPUT) $::env(REPORTS)
 
@@ -159,3 +192,32 @@ routed_eco::finish $::env(OUTPUT) $::env(REPORTS)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF_OUT)
+
+# Arrival check
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF_OUT)
+}
+set after [clock_arrivals]
+set kept_shift  0.0
+set kept_pin    ""
+set split_shift {}
+dict for {pin times} $before {
+  if {![dict exists $after $pin]} {
+    error "clock_split: no clock arrival at $pin after the split"
+  }
+  lassign $times late early
+  lassign [dict get $after $pin] new_late new_early
+  set shift [expr {max(abs($new_late - $late), abs($new_early - $early))}]
+  if {$pin in $split_pins} {
+    lappend split_shift [expr {$new_late - $late}] [expr {$new_early - $early}]
+  } elseif {$shift > $kept_shift} {
+    set kept_shift $shift
+    set kept_pin   $pin
+  }
+}
+puts [format "Clock split: the registers of the split leaves change by %.1f to %.1f ps, the largest shift of the other %d registers is %.1f ps (%s)" \
+  [tcl::mathfunc::min {*}$split_shift] [tcl::mathfunc::max {*}$split_shift] [expr {[dict size $before] - [llength $split_pins]}] \
+  $kept_shift $kept_pin]
+if {$kept_shift > $shift_limit} {
+  error "clock_split: $kept_pin moved by [format %.1f $kept_shift] ps, more than $shift_limit ps"
+}

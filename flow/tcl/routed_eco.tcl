@@ -207,9 +207,10 @@ proc routed_eco::begin {} {
     }
   }
 
-  # Layers and adjustment of the flow's global route
+  # Layers and adjustment of the flow's global route, clock nets on M5 and
+  # M6 as in grt_prepare.tcl
   set_global_routing_layer_adjustment M2-M7 0.25
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M5-M6
   global_route -start_incremental
 }
 
