@@ -363,3 +363,56 @@ whose routed figures decide whether they matter there.
      - minor
      - The record and step 4 were corrected.
      - this document and the record of run R20
+
+The clock split of the routed repair (specification, section 5.5) was
+reviewed in the same way, with its first commit, the specification and a
+trial of the step on the final database of run R22, whose sessions the
+reviewer ran at TT and FF. The reviewer found no fault in the report
+parsing, the cases of no net or a net that is no leaf, the extraction rules,
+the hold at FF after the split, the margin of the 50 ps guard, or the tree
+check of the ECO stage, which keeps the new buffer. The findings are listed
+below, and all three were fixed before the step was routed in a full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CS-1
+     - The new buffer stood at the centre of the far sinks, 25 um from the
+       leaf buffer, and its pin on the upper net made the ECO route that
+       whole net again. The new route reached the five west leaves by way
+       of the new buffer, so the wire to ``clkbuf_leaf_5_ring_clk`` grew
+       from about 33 to 130 um, their input slew at TT from 40 to 49 ps to
+       85 to 98 ps, and their 150 registers arrived 17 to 30 ps later. The
+       net also took M4, since the routed ECO routed clocks on M4 to M7.
+       The step's own report reads only register clock pins and did not
+       see it.
+     - serious
+     - The new buffer stands beside the leaf buffer, the routed ECO routes
+       clock nets on M5 and M6 as the global route does, and the step
+       fails when a register of any other leaf moves by more than 5 ps at
+       SS or FF. On R22's block the other registers then moved by 3.6 ps
+       at most.
+     - the step's log line on the shift of the other registers
+   * - CS-2
+     - Far sinks were grouped within 40 um of a seed, more than most
+       leaves span, so far sinks on both sides of a buffer could share one
+       new buffer at their centre, next to the old one, with no shorter
+       wires. On R22's next leaf in line (``clknet_leaf_0_ring_clk``, 44.0
+       ps at TT) 15 registers would have gone to a buffer 4.9 um from the
+       old one.
+     - minor
+     - Far sinks are grouped within half the leaf's largest distance, and
+       a group of fewer than four stays on its buffer.
+     - the step's log, which names every group and every sink that stays
+   * - CS-3
+     - The guard was not part of the repair stage's stamp, so a new guard
+       left an old repair standing.
+     - minor
+     - The guard is part of the stamp's value.
+     - the stage stamp of ``make repair``

@@ -489,6 +489,26 @@ their siblings, and every other leaf buffer stands at the centre of its
 sinks, so that long clock wires lie on the upper nets, which carry few
 pins. Clock gates are left where step 5 placed them.
 
+A leaf whose buffer stands within 10 um of the centre of its sinks can still
+miss the slew limit once routed, when most of its registers lie round the
+buffer and a group of others lies 20 to 30 um away. In run R22 one
+``ring_clk`` leaf of the ring node, with 10 of its 30 registers 22 to 31 um
+from its buffer, reached 61.2 ps at TT on the routed block and 64.0 ps on
+the ECO block. The routed repair therefore starts by reading the clock pin
+slew at TT on the extracted block. Every leaf net above 50 ps, 10 ps inside
+the limit, hands the sinks that lie farther from its buffer than half its
+largest distance, and at least 10 um, to a new BUFx12. Such sinks within
+that distance of each other form a group, and a group of fewer than four
+stays. The new buffer stands beside the leaf buffer and hangs on the net
+above it, so those sinks keep their depth in the tree and the upper net
+gains a pin next to an old one. Placed at the centre of the far sinks in a
+trial on R22's block, the new buffer drew the whole upper net round by it
+when the net was routed again, and five sibling leaves arrived 17 to 30 ps
+later. The edit is a routed ECO (section 12.2), with the clock nets on M5
+and M6 as in the flow's global route, and the block is extracted again
+before the timing repair. The step fails when a register of any other leaf
+moves by more than 5 ps at SS or FF.
+
 The macro clock pins are not sinks of the tree builder. Each stream instead
 has two BUFx12 at the core edge, one in the channel that P and M0 share and
 one in the channel of M1, and each drives the clock pins of the macros
