@@ -604,18 +604,19 @@ clock pin to the register clock pins. The figures below are in ps, the
 mean over the registers of each clock with the earliest and latest arrival.
 They were measured by ``make routed-timing`` (the clock report of the
 repaired frozen block) and ``make eco-routed-timing`` (the ECO block on the
-revised extraction rules), in run R15 and again in run R16, which gave
-the same figures, with the macros left out.
-Each model also gives the earliest and latest insertion delay of each clock
-in the clock tree path arcs of its clock pin.
+revised extraction rules) in run R23, the release run of release 1.1, with
+the macros left out. Each model also gives the earliest and latest
+insertion delay of each clock in the clock tree path arcs of its clock pin.
+Release 1.0 gave 565.0 ps at SS and 344.9 ps at FF for ``clk`` on the
+frozen block.
 
 Frozen block:
 
 ============  ==========  ==============  ==========  ==============
 Clock         SS mean     SS range        FF mean     FF range
 ============  ==========  ==============  ==========  ==============
-``clk``       565.0       516.3 to 651.9  344.9       315.7 to 412.0
-``ring_clk``  170.6       157.6 to 181.6  99.7        90.3 to 109.0
+``clk``       379.9       354.7 to 420.0  225.3       210.6 to 251.6
+``ring_clk``  157.1       147.3 to 171.5  93.0        82.5 to 107.0
 ============  ==========  ==============  ==========  ==============
 
 ECO block on the revised PDK:
@@ -623,8 +624,8 @@ ECO block on the revised PDK:
 ============  ==========  ==============  ==========  ==============
 Clock         SS mean     SS range        FF mean     FF range
 ============  ==========  ==============  ==========  ==============
-``clk``       572.8       524.2 to 662.2  349.5       319.8 to 418.9
-``ring_clk``  173.2       159.8 to 184.4  101.1       91.4 to 110.6
+``clk``       385.9       359.8 to 426.4  228.8       214.1 to 255.6
+``ring_clk``  159.9       149.8 to 175.0  94.5        83.8 to 109.1
 ============  ==========  ==============  ==========  ==============
 
 10.6 Port budgets

@@ -363,6 +363,28 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 
      - 
+   * - R23
+     - e8edd9b
+     - 3
+     - empty build folder, release 1.1; routed repair splits one ring_clk leaf (61.2 to 25.8 ps at TT); frozen block SIGNOFF PASS; skew 65.4 ps SS, 41.0 ps FF
+     - +8.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 
+     - 
+   * - R23
+     - e8edd9b
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF PASS; clock pin slew 45.6 ps at TT; skew 66.6 ps SS, 41.4 ps FF
+     - +8.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 
+     - 
    * - C01
      - 50f86ad
      - 3

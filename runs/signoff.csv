@@ -1,33 +1,33 @@
 name,figure,value
 leine_rce,bench_lanes,3
 leine_rce,bench_mbps,2700
-leine_rce,cell_area_um2,8324.9
+leine_rce,cell_area_um2,8325.14
 leine_rce,core_area_um2,64564.4
 leine_rce,die_area_um2,67371.3
 leine_rce,excepted_endpoints,2652
 leine_rce,exceptions,10
-leine_rce,hold_slack_ns,0.002484
+leine_rce,hold_slack_ns,0.002535
 leine_rce,lane_mbps,900
 leine_rce,max_delays_ns,19.111
 leine_rce,period_ns,1.111
 leine_rce,power_mw,105.901
-leine_rce,setup_slack_ns,0.008866
+leine_rce,setup_slack_ns,0.008949
 leine_rce,synth_cells,54458
 leine_rce,timed_endpoints,45764
-leine_rce,wire_length_um,417469
+leine_rce,wire_length_um,417474
 leine_rce_eco,bench_lanes,3
 leine_rce_eco,bench_mbps,2700
-leine_rce_eco,cell_area_um2,8324.9
+leine_rce_eco,cell_area_um2,8325.14
 leine_rce_eco,core_area_um2,64564.4
 leine_rce_eco,die_area_um2,67371.3
 leine_rce_eco,excepted_endpoints,2652
 leine_rce_eco,exceptions,10
-leine_rce_eco,hold_slack_ns,0.003087
+leine_rce_eco,hold_slack_ns,0.003141
 leine_rce_eco,lane_mbps,900
 leine_rce_eco,max_delays_ns,19.111
 leine_rce_eco,period_ns,1.111
 leine_rce_eco,power_mw,106.045
-leine_rce_eco,setup_slack_ns,0.008583
+leine_rce_eco,setup_slack_ns,0.008578
 leine_rce_eco,synth_cells,54458
 leine_rce_eco,timed_endpoints,45764
-leine_rce_eco,wire_length_um,417469
+leine_rce_eco,wire_length_um,417474
