@@ -157,7 +157,13 @@ register of lane 2, stream 1, whose capture clock arrives 30 ps later:
                                            0.0025    slack (MET)
 
 The worst setup path at SS in ``shift`` has +6.0 ns, from the ring input
-port to a ring node register. ``build/signoff/leine_rce_worst_paths.txt``
+port to a ring node register.
+
+On the ECO block the worst setup path at SS in ``func`` is of the same
+kind, ``gen_lane[0].u_lane/g_stream[1].u_store/g_macro[1].pick[7]`` into
+its macro, at +8.6 ps. The worst hold path at FF is the same scan path as
+on the frozen block, at +3.1 ps in both modes, and setup at SS in
+``shift`` has +5.98 ns on the same ring input path. ``build/signoff/leine_rce_worst_paths.txt``
 and ``build/signoff/leine_rce_eco_worst_paths.txt`` of the run hold each
 path in full.
 
