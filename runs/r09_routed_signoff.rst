@@ -1,6 +1,6 @@
-===================================================================
+====================================================================
 R09 Fourth pass: clock gate sizes, leaf delay, scan-only port margin
-===================================================================
+====================================================================
 
 Run R09 took R08's placement of the frozen RTL (commit ac8243e, ``LANES`` =
 3) through a reworked clock tree stage, global route, detailed route, the

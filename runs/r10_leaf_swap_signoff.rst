@@ -1,6 +1,6 @@
-=============================================================
+===============================================================
 R10 Routed repair with launch leaf swaps: the exit sign-off run
-=============================================================
+===============================================================
 
 Run R10 repeated only the routed repair of run R09 and everything after it.
 Sign-off of R09 had left one endpoint below zero, hold at FF on ``stall[0]``

@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 R11 Clean-checkout make signoff, stopped by the kernel in detailed route
-=====================================================================
+========================================================================
 
 Run R11 was the first ``make signoff SIGNOFF_ARGS=--record`` from a fresh
 clone (commit f7ea4b6) with an empty build folder. It did not finish and gave

@@ -146,7 +146,8 @@ cases:
 ======================  ======  ======  ========  ========  =====  =====
 Case                    setup   setup   setup     setup     hold   hold
                         func    func    shift SS  shift FF  SS     FF
-                        SS      FF                          (both modes)
+                        SS      FF                          both   both
+                                                            modes  modes
 ======================  ======  ======  ========  ========  =====  =====
 Frozen, original PDK    +28.0   +327.9  +6000.2   +6390.7   +10.8  +1.7
 Frozen, revised PDK     +19.7   +323.3  +5984.6   +6381.3   +13.3  +2.9

@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 R16 Macro clock lead step in make repair: both blocks signed off again
-=====================================================================
+======================================================================
 
 Run R16 is ``make signoff SIGNOFF_ARGS=--record`` on commit 0a2f25e in the
 build folder of run R15. That commit adds one step to the routed repair
@@ -76,7 +76,8 @@ sign-off runs of R16, in ps:
 ======================  ======  ======  ========  ========  =====  =====
 Case                    setup   setup   setup     setup     hold   hold
                         func    func    shift SS  shift FF  SS     FF
-                        SS      FF                          (both modes)
+                        SS      FF                          both   both
+                                                            modes  modes
 ======================  ======  ======  ========  ========  =====  =====
 Frozen, original PDK    +28.0   +327.6  +6000.2   +6390.7   +10.8  +1.4
 Frozen, revised PDK     +19.7   +323.6  +5984.6   +6381.3   +13.3  +2.9

@@ -43,7 +43,7 @@ steps, the macro clocks and repair.
 ==================================================  ====================  ====================  =======
 Design                                              clk at SS (ps)        clk at FF (ps)        Mean SS
 ==================================================  ====================  ====================  =======
-R09 tree (release 1.0), from its record            576 to 695, 119       345 to 435, 90        --
+R09 tree (release 1.0), from its record             576 to 695, 119       345 to 435, 90        --
 A stock builder, release 1.0 gates                  542 to 693, 151       323 to 431, 109       590
 B A, carry copy, far copies, gates centred          448 to 521, 73        263 to 309, 46        479
 C B estimated on M5 and M6                          434 to 530, 96        253 to 307, 54        478

@@ -192,3 +192,21 @@ output folder of its own, both at once (15:39 to 16:06 UTC):
 
 Release 1.1 is therefore commit e8edd9b. Later commits change records and
 documents only.
+
+6. Fault runs
+=============
+
+On the same build, ``make check-fail-demo`` (13 floorplan faults on the
+placed database and two constraint faults), ``make abstract-check-fault``
+and ``make handoff-fault`` were run after the release runs. Each check
+failed on its damaged input, and each target ended with exit 0, for
+example:
+
+.. code-block:: text
+
+   fault m7: FAIL m7: 34 of 1710 reserved M7 tracks have no full-height obstruction
+   fault bloat: FAIL free: 0 of 1710 reserved M7 tracks free
+   Handoff slow: FAIL clk      rise  to s_tok_tready       model   506.87 ps  timer   501.87 ps  port delay   0.00 ps
+
+The four-state, scan, kit-revision and banned-cell fault targets were not
+repeated on this build.
