@@ -16,10 +16,23 @@ import sys
 from pathlib import Path
 
 
+# Source paths in a design description count from the project root, where
+# make runs, wherever the description lies.
 def rtl_files(design_json):
-    folder = os.path.dirname(os.path.abspath(design_json))
     design = json.loads(Path(design_json).read_text())
-    return [os.path.normpath(os.path.join(folder, name)) for name in design["files"]]
+    return [os.path.abspath(name) for name in design["files"]]
+
+
+# The bench runs of a design description never reach the flow, so a new run
+# leaves every stage standing.
+def content(path):
+    data = path.read_bytes()
+    if path.suffix == ".json":
+        design = json.loads(data)
+        if isinstance(design, dict) and "bench" in design:
+            design.pop("bench")
+            data = json.dumps(design, sort_keys=True).encode()
+    return data
 
 
 def expand(inputs):
@@ -43,7 +56,7 @@ def digest(inputs, values):
             raise SystemExit(f"stage_stamp: input {name} does not exist")
         shown = os.path.relpath(os.path.abspath(path), Path.cwd())
         total.update(b"file\0" + shown.encode() + b"\0")
-        total.update(hashlib.sha256(path.read_bytes()).digest())
+        total.update(hashlib.sha256(content(path)).digest())
     return total.hexdigest()
 
 
