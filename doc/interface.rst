@@ -80,7 +80,10 @@ Bits     Field            Use
 [16]     matched          1: code the literal with the matched trees
 [19:17]  context          top three bits of the previous uncompressed byte
 [20]     no-literal       1: the token codes nothing
-[63:21]  reserved         ignored
+[62:21]  reserved         ignored
+[63]     poison           version 0x0101: 1, the parser could not parse the
+                          token (section 3.5). Version 0x0100: reserved and
+                          ignored
 =======  ===============  ===================================================
 
 ``s_tok_tdest`` selects the stream, and ``s_tok_tlast`` ends the chunk after
@@ -127,6 +130,28 @@ reached the core. The result is exactly that of a no-literal token with
 ``s_tok_tlast`` appended to the chunk, and the open-chunk bit is cleared. A
 FLUSH of a stream with no open chunk, or with an open chunk that is being
 dropped, completes without output and leaves the open-chunk bit unchanged.
+
+
+3.5 Poisoned tokens
+-------------------
+
+From hardware version 0x0101 (CONFIG [31:16]), the parser marks a token that
+it could not parse by setting ``s_tok_tdata[63]``. A poisoned token codes
+nothing, whatever its no-literal bit, and ends its stream's chunk exactly as a
+no-literal token with ``s_tok_tlast`` does (sections 3.1 and 3.3). The
+literals accepted before it stay coded, the chunk's coded stream ends there
+with the five flush bytes, and the open-chunk bit is cleared. This holds with
+and without ``s_tok_tlast`` on the poisoned token. A poisoned first token of a
+chunk therefore gives an empty chunk, which codes as five zero bytes.
+
+A poisoned token also sets the ERROR bit of its ``s_tok_tdest`` value, as a
+dropped token does. A poisoned token to a disabled chunk is dropped like any
+other token of that chunk and ends it, and a poisoned token to an absent
+stream is dropped. Both set the same ERROR bit. A poisoned token to an
+enabled chunk needs a credit, like any token that ends a chunk.
+
+In version 0x0100, bit 63 is reserved like bits [62:21], and a token with bit
+63 set behaves exactly as the same token with bit 63 clear.
 
 
 4. Coded beats
@@ -243,7 +268,9 @@ Address    Name             Access       Side   Reset value
 =========  ===============  ===========  =====  ===========================
 
 Core-side registers are read from shadows on the ring side (section 7). CONFIG
-is a constant of the ring side and never answers with nack.
+is a constant of the ring side and never answers with nack. The CONFIG value
+in the table is that of version 0x0100. Version 0x0101 reads 0x01010804
+(0x01010603 for ``LANES = 3``).
 
 6.2 Register fields
 -------------------
@@ -269,12 +296,13 @@ STATUS         [15:8]     counters clearing, for any cause
 STATUS         [23:16]    flush busy, the same bits as FLUSH
 STATUS         [31:24]    chunk enabled: the enable taken for the open
                           chunk, or the one that the next chunk will take
-ERROR          [7:0]      token dropped (disabled chunk or absent stream)
+ERROR          [7:0]      token dropped (disabled chunk or absent stream),
+                          or poisoned (version 0x0101, section 3.5)
 ERROR          [15:8]     pending-count overflow
 ERROR          [16]       core reset seen, set by every core reset
 CONFIG         [7:0]      ``LANES``
 CONFIG         [15:8]     ``STREAMS``
-CONFIG         [31:16]    version, 0x0100
+CONFIG         [31:16]    hardware version, 0x0100 or 0x0101
 STALLS         [31:0]     issue slots lost by streams inside a chunk, summed
                           over all streams, modulo 2^32 since core reset
 BYTES_LAST     [31:0]     coded bytes of the last completed chunk of stream

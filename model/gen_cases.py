@@ -11,7 +11,8 @@ from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import lzma_decoder
-from rce_model import CARRY_LIMIT, STREAMS, BlockModel, StreamEncoder, Token, encode_tokens
+from rce_model import (CARRY_LIMIT, STREAMS, VERSION_BASE, VERSION_POISON, BlockModel, StreamEncoder, Token,
+                       encode_tokens)
 
 CASE_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SENTINEL    = 0xFFFFFFFF
@@ -338,6 +339,7 @@ class Case:
     tokens: list
     flushes: list = field(default_factory=list)
     notes: list = field(default_factory=list)
+    version: int = VERSION_BASE
 
 
 def workload_case():
@@ -501,6 +503,60 @@ def short_mixed_case():
                 shuffled_merge(rng, per_stream))
 
 
+def poisoned(rng, stream, kind, last):
+    """Poisoned token whose other fields look like a plain or matched literal or a no-literal token."""
+    return Token(stream, rng.randrange(256), rng.randrange(256), kind == "matched", rng.randrange(8),
+                 kind == "no-literal", last, poison=True)
+
+
+def poison_case():
+    rng = random.Random(900)
+    sources = [LiteralSource(900 + stream, 600) for stream in range(STREAMS)]
+    kinds = ("plain", "matched", "no-literal")
+
+    # Back to back on one stream, then on two streams of one lane and of two
+    # lanes. They come first and follow short open chunks, so that no token
+    # FIFO is full and the intake takes one token per cycle.
+    back_to_back = sources[4].chunk(4, 6, last=False)
+    back_to_back += [poisoned(rng, 4, kinds[number], number == 1) for number in range(3)]
+    for pair in ((0, 1), (2, 5)):
+        for stream in pair:
+            back_to_back += sources[stream].chunk(stream, rng.randint(3, 8), last=False)
+        back_to_back += [poisoned(rng, stream, kinds[number], number == 0) for number, stream in enumerate(pair)]
+
+    # Poison on each kind of token, with and without tlast, ending an open chunk
+    per_stream = []
+    for stream in range(6):
+        tokens = sources[stream].chunk(stream, rng.randint(20, 60), last=False)
+        per_stream.append(tokens + [poisoned(rng, stream, kinds[stream // 2], stream % 2 == 0)])
+    kind_ends = shuffled_merge(rng, per_stream)
+
+    # Poison as the first token of a chunk, then a chunk of plain tokens
+    per_stream = []
+    for stream in range(6):
+        tokens = [poisoned(rng, stream, kinds[stream % 3], stream < 3)]
+        per_stream.append(tokens + sources[stream].chunk(stream, rng.randint(5, 30)))
+    first_tokens = shuffled_merge(rng, per_stream)
+
+    # Streams 6 and 7, absent with three lanes
+    absent = []
+    for stream in (6, 7):
+        absent += sources[stream].chunk(stream, rng.randint(4, 12), last=False)
+        absent.append(poisoned(rng, stream, "plain", stream == 6))
+        absent.append(poisoned(rng, stream, "no-literal", stream == 7))
+
+    # Every stream codes on after its poisoned tokens
+    per_stream = [sources[stream].chunk(stream, rng.randint(10, 40)) for stream in range(STREAMS)]
+    after = shuffled_merge(rng, per_stream)
+
+    return Case("poison",
+                "poisoned tokens of every kind, first in a chunk and back to back",
+                back_to_back + kind_ends + first_tokens + absent + after,
+                notes=["Coded for version 0x0101. The chunk ends at each poisoned token, and a "
+                       "poisoned first token gives an empty chunk of five zero bytes."],
+                version=VERSION_POISON)
+
+
 CASE_BUILDERS = [
     workload_case,
     lz_mixed_case,
@@ -510,6 +566,7 @@ CASE_BUILDERS = [
     all_streams_end_case,
     flush_case,
     short_mixed_case,
+    poison_case,
 ]
 
 # ============================================================================
@@ -517,8 +574,11 @@ CASE_BUILDERS = [
 # ============================================================================
 
 
-def split_chunks(tokens, flushes):
-    """Per-stream chunks as (literals, side info), from token and FLUSH order."""
+def split_chunks(tokens, flushes, version=VERSION_BASE):
+    """Per-stream chunks as (literals, side info), from token and FLUSH order.
+
+    From version 0x0101 a poisoned token ends its chunk and adds no literal.
+    """
     chunks = {stream: [] for stream in range(STREAMS)}
     current = {stream: None for stream in range(STREAMS)}
     requests = {}
@@ -537,12 +597,13 @@ def split_chunks(tokens, flushes):
         if position == len(tokens):
             break
         token = tokens[position]
+        poisoned = token.poison and version >= VERSION_POISON
         if current[token.stream] is None:
             current[token.stream] = ([], [])
-        if not token.no_literal:
+        if not token.no_literal and not poisoned:
             current[token.stream][0].append(token.literal)
             current[token.stream][1].append((token.context, token.matched, token.match))
-        if token.last:
+        if token.last or poisoned:
             close(token.stream)
 
     left_open = [stream for stream in range(STREAMS) if current[stream] is not None]
@@ -561,9 +622,9 @@ class CaseResult:
 
 
 def build(case):
-    block = BlockModel()
+    block = BlockModel(version=case.version)
     coded = encode_tokens(case.tokens, case.flushes, block=block)
-    expected = split_chunks(case.tokens, case.flushes)
+    expected = split_chunks(case.tokens, case.flushes, case.version)
 
     for stream in range(STREAMS):
         if len(coded[stream]) != len(expected[stream]):
@@ -625,6 +686,30 @@ def run_text(run):
     return f"{length}, {'carry' if carried else 'no carry'}"
 
 
+def end_counts(case):
+    """Match ends and poisoned tokens that took effect, by a walk over the tokens."""
+    requests = {}
+    for position, mask in case.flushes:
+        requests[position] = requests.get(position, 0) | mask
+    literal_count = [0] * STREAMS
+    match_ends = 0
+    poisoned = 0
+    for position, token in enumerate(case.tokens):
+        for stream in range(STREAMS):
+            if requests.get(position, 0) >> stream & 1:
+                literal_count[stream] = 0
+        stream = token.stream
+        if token.poison and case.version >= VERSION_POISON:
+            poisoned += 1
+            literal_count[stream] = 0
+            continue
+        literal_count[stream] += not token.no_literal
+        if token.last:
+            match_ends += token.no_literal and literal_count[stream] > 0
+            literal_count[stream] = 0
+    return match_ends, poisoned
+
+
 def readme(results):
     case_rows = []
     detail_rows = []
@@ -633,16 +718,17 @@ def readme(results):
         streams = sorted({token.stream for token in case.tokens})
         chunk_count = sum(len(chunks) for chunks in result.chunks.values())
         byte_count = sum(len(data) for chunks in result.chunks.values() for data in chunks)
-        literals = [token for token in case.tokens if not token.no_literal]
-        matched = sum(token.matched for token in literals)
+        side_info = [info for chunks in result.literal_chunks.values() for _, chunk_info in chunks
+                     for info in chunk_info]
+        matched = sum(is_matched for _, is_matched, _ in side_info)
         empty = sum(1 for chunks in result.literal_chunks.values() for literals, _ in chunks
                     if not literals)
-        match_ends = sum(token.no_literal for token in case.tokens) - empty
+        match_ends, poisoned = end_counts(case)
         longest = max(result.runs, default=(0, False))
         stream_text = "0-7" if streams == list(range(STREAMS)) else ", ".join(map(str, streams))
         case_rows.append((case.name, stream_text, chunk_count, len(case.tokens), byte_count,
                           case.purpose))
-        detail_rows.append((case.name, len(literals), matched, match_ends, empty,
+        detail_rows.append((case.name, len(side_info), matched, match_ends, empty, poisoned,
                             run_text(longest)))
 
     carry = next(result for result in results if result.case.name == "carry")
@@ -656,7 +742,8 @@ def readme(results):
                        for stream in range(STREAMS))
 
     token_rows = [("[20:0]", "token tdata[20:0]"), ("[21]", "tlast"),
-                  ("[24:22]", "tdest (stream)"), ("[31:25]", "zero")]
+                  ("[24:22]", "tdest (stream)"), ("[25]", "tdata[63], poison"),
+                  ("[31:26]", "zero")]
     byte_rows = [("[7:0]", "coded byte"), ("[8]", "last byte of its chunk"),
                  ("[11:9]", "stream"), ("[31:12]", "zero")]
     command_rows = [("[15:0]", "token line (from 0) before which the request is made"),
@@ -676,9 +763,11 @@ def readme(results):
             The cases are listed in the table below."""),
         simple_table(("Case", "Streams", "Chunks", "Tokens", "Bytes", "Exercises"), case_rows),
         prose("""The literal statistics of the cases are listed below. A match end is a
-            chunk that ends with a no-literal TLAST token after its literals, and the pending run is the longest run of 0xFF bytes
-            held back by the carry resolver, with the way it was resolved."""),
-        simple_table(("Case", "Literals", "Matched", "Match ends", "Empty chunks",
+            chunk that ends with a no-literal TLAST token after its literals. Poisoned counts
+            the tokens with tdata[63] set in a case for version 0x0101, and the pending run is the
+            longest run of 0xFF bytes held back by the carry resolver, with the way it was
+            resolved."""),
+        simple_table(("Case", "Literals", "Matched", "Match ends", "Empty chunks", "Poisoned",
                       "Longest pending run"), detail_rows),
         heading("2. Sources", "-"),
         prose("""The text-like cases code a word-level Markov text over a small built-in
@@ -696,12 +785,26 @@ def readme(results):
             {'carried' if longest_carried else 'resolved without a carry'}. Runs of four
             bytes or more ended with a carry at lengths {", ".join(carried)} and without one
             at lengths {", ".join(uncarried)}."""),
+        prose("""The ``poison`` case is coded for hardware version 0x0101, in which a token with
+            tdata[63] set ends its chunk and codes nothing (LEINE-RCE Interface, section 3.5).
+            Its expected bytes hold for that version only, so the testbench offers it only when
+            it tests version 0x0101. It poisons plain literals, matched literals and no-literal
+            tokens, each with and without tlast, first tokens of chunks, three tokens back to
+            back on stream 4, and pairs back to back on streams 0 and 1 (one lane) and 2 and 5
+            (two lanes). The back-to-back tokens come first, behind short open chunks, so that
+            no token FIFO is full and the intake takes one token per cycle. Streams 6 and 7 end
+            open chunks with poisoned tokens as well. With ``LANES`` = 3 those streams are
+            absent, so the testbench drops their expected bytes and expects their ERROR
+            bits."""),
         heading("3. File formats", "-"),
         prose("""Every file holds one 32-bit word per line in 8 hex digits, read with
             ``$readmemh``, and ends with the sentinel FFFFFFFF. The token word is given
             below."""),
         simple_table(("Bits", "Field"), token_rows),
-        prose("Tokens are offered in file order. The expected byte word is given below."),
+        prose("""Tokens are offered in file order. For version 0x0101 the testbench drives
+            tdata[63] from bit 25 and leaves tdata[62:21] random. For version 0x0100 it leaves
+            tdata[63:21] random outside the items that set bit 63 on purpose. The expected byte
+            word is given below."""),
         simple_table(("Bits", "Field"), byte_rows),
         prose("""The bytes of each stream are in order, and the streams follow one another
             from stream 0 to stream 7."""),

@@ -25,6 +25,10 @@ CARRY_LIMIT      = 1 << 32
 FLUSH_SHIFTS     = 5
 PENDING_BITS     = 24
 
+VERSION_BASE     = 0x0100
+VERSION_POISON   = 0x0101
+POISON_WORD_BIT  = 25
+
 MACROS           = ("P", "M0", "M1")
 WORDS_PER_MACRO  = 256
 SLOTS_PER_WORD   = 8
@@ -44,6 +48,7 @@ class Token:
     context: int = 0
     no_literal: bool = False
     last: bool = False
+    poison: bool = False
 
     def __post_init__(self):
         if not 0 <= self.stream < STREAMS:
@@ -62,19 +67,23 @@ class Token:
                 | int(self.no_literal) << 20)
 
     def to_word(self):
-        return self.tdata | int(self.last) << 21 | self.stream << 22
+        return (self.tdata
+                | int(self.last) << 21
+                | self.stream << 22
+                | int(self.poison) << POISON_WORD_BIT)
 
     @classmethod
     def from_word(cls, word):
-        if word >> 25:
-            raise ValueError(f"token word {word:08X} has bits above 24 set")
+        if word >> (POISON_WORD_BIT + 1):
+            raise ValueError(f"token word {word:08X} has bits above {POISON_WORD_BIT} set")
         return cls(stream=(word >> 22) & 7,
                    literal=word & 0xFF,
                    match=(word >> 8) & 0xFF,
                    matched=bool(word >> 16 & 1),
                    context=(word >> 17) & 7,
                    no_literal=bool(word >> 20 & 1),
-                   last=bool(word >> 21 & 1))
+                   last=bool(word >> 21 & 1),
+                   poison=bool(word >> POISON_WORD_BIT & 1))
 
 
 # ============================================================================
@@ -194,37 +203,64 @@ class StreamEncoder:
 
 
 class BlockModel:
-    """Eight streams behind the token intake, with FLUSH requests."""
+    """Streams behind the token intake, with enables, drops and FLUSH requests.
 
-    def __init__(self, streams=STREAMS, pending_bits=PENDING_BITS):
+    error holds the token bits of the ERROR register (bit s: a token to
+    stream s was dropped or poisoned).
+    """
+
+    def __init__(self, streams=STREAMS, pending_bits=PENDING_BITS, version=VERSION_BASE, present=None):
+        if version not in (VERSION_BASE, VERSION_POISON):
+            raise ValueError(f"unknown hardware version {version:04X}")
+        self.version = version
+        self.present = streams if present is None else present
         self.encoders = [StreamEncoder(pending_bits) for _ in range(streams)]
         self.open = [False] * streams
+        self.dropping = [False] * streams
+        self.enable = [True] * streams
+        self.error = 0
+
+    def poisoned(self, token):
+        return token.poison and self.version >= VERSION_POISON
 
     def offer(self, token):
-        encoder = self.encoders[token.stream]
-        if not token.no_literal:
+        stream = token.stream
+        poisoned = self.poisoned(token)
+        ends = token.last or poisoned
+
+        # The enable is taken by the first token of a chunk
+        if not self.open[stream]:
+            self.dropping[stream] = stream >= self.present or not self.enable[stream]
+        self.open[stream] = not ends
+
+        # A poisoned token sets the same ERROR bit as a drop and codes nothing
+        if self.dropping[stream] or poisoned:
+            self.error |= 1 << stream
+        if self.dropping[stream]:
+            return None
+        encoder = self.encoders[stream]
+        if not token.no_literal and not poisoned:
             encoder.encode_literal(token.literal, token.context, token.matched, token.match)
-        self.open[token.stream] = not token.last
-        if token.last:
+        if ends:
             return encoder.finish()
         return None
 
     def flush(self, stream):
-        # A FLUSH with no open chunk codes nothing, not an empty chunk.
-        if not self.open[stream]:
+        # A FLUSH with no open chunk, or of a chunk being dropped, codes nothing.
+        if not self.open[stream] or self.dropping[stream]:
             return None
         self.open[stream] = False
         return self.encoders[stream].finish()
 
 
-def encode_tokens(tokens, flushes=(), block=None):
+def encode_tokens(tokens, flushes=(), block=None, version=VERSION_BASE):
     """Code tokens in offer order into per-stream lists of chunk bytes.
 
     flushes holds (token position, stream mask) pairs. A FLUSH at position
     i is applied after the first i tokens have been accepted.
     """
     if block is None:
-        block = BlockModel()
+        block = BlockModel(version=version)
     streams = len(block.encoders)
     chunks = {stream: [] for stream in range(streams)}
     pending_flushes = sorted(flushes)

@@ -10,11 +10,12 @@ import pytest
 
 import gen_cases
 import lzma_decoder
-from rce_model import (CONTEXT_SIZE, STREAMS, BlockModel, StreamEncoder, Token, counter_location,
-                       encode_chunk, encode_tokens, literal_bits, main)
+from rce_model import (CONTEXT_SIZE, STREAMS, VERSION_BASE, VERSION_POISON, BlockModel, StreamEncoder, Token,
+                       counter_location, encode_chunk, encode_tokens, literal_bits, main)
 
 CASE_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = [builder.__name__.removesuffix("_case") for builder in gen_cases.CASE_BUILDERS]
+CASE_VERSIONS = {"poison": VERSION_POISON}
 
 HELLO          = b"hello"
 HELLO_CONTEXTS = [0, 3, 3, 3, 3]
@@ -205,8 +206,126 @@ def test_token_word_round_trip():
         no_literal = rng.random() < 0.1
         token = Token(rng.randrange(8), rng.randrange(256), rng.randrange(256),
                       rng.random() < 0.5, rng.randrange(8), no_literal,
-                      no_literal or rng.random() < 0.2)
+                      no_literal or rng.random() < 0.2, rng.random() < 0.1)
         assert Token.from_word(token.to_word()) == token
+    assert Token(5, poison=True).to_word() == 1 << 25 | 5 << 22
+    with pytest.raises(ValueError):
+        Token.from_word(1 << 26)
+
+
+# ============================================================================
+# Poisoned tokens
+# ============================================================================
+
+
+POISON_KINDS = {
+    "plain":      dict(literal=0x5A, context=2),
+    "matched":    dict(literal=0x5A, context=2, matched=True, match=0xA5),
+    "no-literal": dict(literal=0x5A, no_literal=True),
+}
+
+
+def poisoned_token(stream, kind, last):
+    return Token(stream, last=last, poison=True, **POISON_KINDS[kind])
+
+
+@pytest.mark.parametrize("last", [False, True])
+@pytest.mark.parametrize("kind", list(POISON_KINDS))
+def test_poison_ends_chunk_as_no_literal_tlast(kind, last):
+    literals = text_tokens(1, b"abcabd", [0, 3, 3, 3, 3, 3])
+    literals[-1] = Token(1, ord("d"), context=3)
+    after = text_tokens(1, b"xy", [0, 3])
+
+    block = BlockModel(version=VERSION_POISON)
+    poisoned = encode_tokens(literals + [poisoned_token(1, kind, last)] + after, block=block)
+    ended = encode_tokens(literals + [Token(1, no_literal=True, last=True)] + after)
+    assert poisoned[1] == ended[1]
+    assert len(poisoned[1]) == 2
+    assert lzma_decoder.decode_chunk(poisoned[1][0], [(0, False, 0)] + [(3, False, 0)] * 5) == list(b"abcabd")
+    assert block.error == 1 << 1
+    assert not block.open[1]
+
+
+@pytest.mark.parametrize("last", [False, True])
+@pytest.mark.parametrize("kind", list(POISON_KINDS))
+def test_poisoned_first_token_gives_empty_chunk(kind, last):
+    block = BlockModel(version=VERSION_POISON)
+    chunks = encode_tokens([poisoned_token(6, kind, last), poisoned_token(6, kind, last)], block=block)
+    assert chunks[6] == [bytes(5), bytes(5)]
+    assert block.error == 1 << 6
+
+
+@pytest.mark.parametrize("last", [False, True])
+@pytest.mark.parametrize("kind", list(POISON_KINDS))
+def test_bit_63_changes_nothing_in_version_0100(kind, last):
+    rng = random.Random(17)
+    tokens = [Token(2, rng.randrange(256), context=rng.randrange(8)) for _ in range(40)]
+    tokens.append(Token(2, last=last, **POISON_KINDS[kind]))
+    tokens.append(Token(2, no_literal=True, last=True))
+    marked = [Token.from_word(token.to_word() | 1 << 25) for token in tokens]
+
+    clear_block = BlockModel(version=VERSION_BASE)
+    marked_block = BlockModel(version=VERSION_BASE)
+    assert encode_tokens(marked, block=marked_block) == encode_tokens(tokens, block=clear_block)
+    assert marked_block.error == clear_block.error == 0
+    assert encode_tokens(marked, version=VERSION_POISON) != encode_tokens(tokens, version=VERSION_POISON)
+
+
+def test_poison_on_disabled_chunk_ends_it():
+    block = BlockModel(version=VERSION_POISON)
+    block.enable[3] = False
+    for token in text_tokens(3, b"abc", [0, 3, 3])[:-1]:
+        assert block.offer(token) is None
+    assert block.open[3] and block.dropping[3]
+    assert block.flush(3) is None
+    assert block.offer(poisoned_token(3, "plain", False)) is None
+    assert not block.open[3]
+    assert block.error == 1 << 3
+
+    # The next chunk takes the enable in force at its first token
+    block.enable[3] = True
+    chunk = None
+    for token in text_tokens(3, b"hello", [0, 3, 3, 3, 3]):
+        chunk = block.offer(token)
+    assert chunk == bytes.fromhex("00 68 65 6B 1A 74 DC AA B5")
+
+    # In version 0x0100 the same tokens leave the disabled chunk open, so the
+    # next chunk is dropped with it.
+    base = BlockModel(version=VERSION_BASE)
+    base.enable[3] = False
+    for token in text_tokens(3, b"abc", [0, 3, 3])[:-1] + [poisoned_token(3, "plain", False)]:
+        base.offer(token)
+    base.enable[3] = True
+    assert base.open[3]
+    assert [base.offer(token) for token in text_tokens(3, b"hello", [0, 3, 3, 3, 3])] == [None] * 5
+
+
+def test_poison_on_absent_stream_is_dropped():
+    block = BlockModel(version=VERSION_POISON, present=6)
+    chunks = encode_tokens([Token(6, 0x41), poisoned_token(6, "plain", False), poisoned_token(7, "no-literal", True),
+                            Token(0, 0x41, last=True)], block=block)
+    assert chunks[6] == chunks[7] == []
+    assert chunks[0] == [encode_chunk([0x41])]
+    assert block.error == 0xC0
+
+
+def test_poisoned_chunks_decode_to_the_literals_before_the_poison():
+    rng = random.Random(19)
+    for _ in range(300):
+        stream = rng.randrange(STREAMS)
+        literals = []
+        side_info = []
+        tokens = []
+        for _ in range(rng.randrange(0, 60)):
+            literal, context, matched, match = (rng.randrange(256), rng.randrange(8), rng.random() < 0.3,
+                                                rng.randrange(256))
+            tokens.append(Token(stream, literal, match, matched, context))
+            literals.append(literal)
+            side_info.append((context, matched, match))
+        tokens.append(poisoned_token(stream, rng.choice(list(POISON_KINDS)), rng.random() < 0.5))
+        chunks = encode_tokens(tokens, version=VERSION_POISON)
+        assert len(chunks[stream]) == 1
+        assert lzma_decoder.decode_chunk(chunks[stream][0], side_info) == literals
 
 
 # ============================================================================
@@ -337,10 +456,11 @@ def load_case(name):
 
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_round_trip(name):
+    version = CASE_VERSIONS.get(name, VERSION_BASE)
     tokens, flushes, chunks = load_case(name)
-    assert encode_tokens(tokens, flushes) == chunks
+    assert encode_tokens(tokens, flushes, version=version) == chunks
 
-    expected = gen_cases.split_chunks(tokens, flushes)
+    expected = gen_cases.split_chunks(tokens, flushes, version)
     for stream in range(STREAMS):
         assert len(expected[stream]) == len(chunks[stream])
         for data, (literals, side_info) in zip(chunks[stream], expected[stream]):
@@ -449,3 +569,22 @@ def test_cases_cover_every_context():
         tokens, _, _ = load_case(name)
         contexts |= {token.context for token in tokens if not token.no_literal}
     assert contexts == set(range(8))
+
+
+def test_poison_case_shape():
+    tokens, _, chunks = load_case("poison")
+    poisoned = [index for index, token in enumerate(tokens) if token.poison]
+    kinds = {(token.no_literal, token.matched, token.last) for token in tokens if token.poison}
+    assert {(no_literal, matched, last) for no_literal, matched in ((False, False), (False, True), (True, False))
+            for last in (False, True)} <= kinds
+    assert {tokens[index].stream for index in poisoned} == set(range(STREAMS))
+
+    # Back-to-back pairs on one stream and on two streams
+    pairs = [(tokens[index - 1].stream, tokens[index].stream) for index in poisoned if index - 1 in poisoned]
+    assert any(first == second for first, second in pairs)
+    assert any(first != second for first, second in pairs)
+
+    # A poisoned token right after a chunk end gives five zero bytes
+    empty = [stream for stream in range(STREAMS) for data in chunks[stream] if data == bytes(5)]
+    assert len(empty) == 10
+    assert encode_tokens(tokens, version=VERSION_BASE) != chunks

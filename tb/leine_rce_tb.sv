@@ -22,8 +22,10 @@ module leine_rce_tb;
   localparam logic [6:0]  REG_BYTES_TOTAL  = 7'h18;
 
   localparam logic [31:0] ERROR_CORE_RESET = 32'h0001_0000;
-  localparam logic [31:0] CONFIG_VALUE     = {VERSION, 8'(STREAMS), 8'(LANES)};
   localparam logic [7:0]  PRESENT_MASK     = 8'((16'h1 << STREAMS) - 1);
+  localparam logic [15:0] VERSION_BASE     = 16'h0100;
+  localparam logic [15:0] VERSION_POISON   = 16'h0101;
+  localparam int          WORD_POISON      = 25;
 
   localparam int          CASE_WORDS       = 524288;
   localparam int          CASE_COMMANDS    = 64;
@@ -98,6 +100,13 @@ module leine_rce_tb;
   real         period_ns;
   real         watchdog_ns;
   int          error_count;
+
+  // The version under test comes from +version, never from the design, and
+  // CONFIG is checked against it.
+  logic [15:0] bench_version;
+  logic [31:0] config_expected;
+  bit          poison_version;
+  bit          bit63_exact;
 
   logic [31:0] main_state;
   logic [31:0] core_state;
@@ -190,7 +199,7 @@ module leine_rce_tb;
   bit           plan_open        [8];
   bit           plan_dropping    [8];
   bit           plan_enable      [8];
-  bit           plan_dropped     [8];
+  bit           plan_flagged     [8];
   int unsigned  plan_hash        [8];
   int unsigned  plan_chunk_hash  [8][$];
   longint       planned_tokens   [8];
@@ -211,31 +220,39 @@ module leine_rce_tb;
     end
   endfunction
 
+  // A poisoned token (version 0x0101) codes nothing and ends its chunk like
+  // a no-literal tlast token, so it hashes as one. It sets the same ERROR bit
+  // as a drop.
   function automatic void model_token(logic [31:0] word);
     int stream;
+    bit poisoned;
+    bit ends;
 
     stream = int'(word[24:22]);
+    poisoned = poison_version && word[WORD_POISON];
+    ends = word[21] || poisoned;
     if (!plan_open[stream]) begin
       plan_dropping[stream] = (stream >= streams_present) || !plan_enable[stream];
       plan_hash[stream] = 32'h811C_9DC5;
     end
 
-    if (plan_dropping[stream]) begin
-      plan_dropped[stream] = 1'b1;
-    end else begin
-      if (!word[TOK_NO_LIT]) begin
+    if (plan_dropping[stream] || poisoned) begin
+      plan_flagged[stream] = 1'b1;
+    end
+    if (!plan_dropping[stream]) begin
+      if (!word[TOK_NO_LIT] && !poisoned) begin
         coder[stream].code_literal(word[20:0]);
         plan_hash[stream] = fnv(plan_hash[stream], {11'd0, word[20:0]});
       end else begin
         plan_hash[stream] = fnv(plan_hash[stream], 32'h0010_0000);
       end
-      if (word[21]) begin
+      if (ends) begin
         coder[stream].finish();
         plan_chunk_hash[stream].push_back(plan_hash[stream]);
       end
       route_bytes(stream);
     end
-    plan_open[stream] = !word[21];
+    plan_open[stream] = !ends;
   endfunction
 
   function automatic void plan_token(logic [31:0] word);
@@ -261,7 +278,7 @@ module leine_rce_tb;
       plan_open[stream] = 1'b0;
       plan_dropping[stream] = 1'b0;
       plan_enable[stream] = 1'b1;
-      plan_dropped[stream] = 1'b0;
+      plan_flagged[stream] = 1'b0;
       plan_chunk_hash[stream].delete();
       model_q[stream].delete();
     end
@@ -437,10 +454,14 @@ module leine_rce_tb;
       end
     end
 
-    // Token driver
+    // Token driver. Bit 63 is random in version 0x0100, where it is reserved,
+    // except in the items that set it on purpose.
     filler = {core_random(), core_random()};
     if (!s_tok_tvalid) begin
       if (tok_q.size() != 0 && !tok_hold && (core_random() % 100) >= 32'(gap_percent)) begin
+        if (poison_version || bit63_exact) begin
+          filler[63] = tok_q[0][WORD_POISON];
+        end
         s_tok_tvalid = 1'b1;
         s_tok_tdata  = {filler[63:21], tok_q[0][20:0]};
         s_tok_tlast  = tok_q[0][21];
@@ -1174,21 +1195,105 @@ module leine_rce_tb;
       end
     endfunction
 
-    // No pending-count overflow and no drop beyond the planned ones since the
-    // core reset
-    task expect_error_clean(string what);
-      logic [7:0] dropped;
+    // No pending-count overflow, and no dropped or poisoned token beyond the
+    // planned ones since the core reset
+    function logic [7:0] flagged_mask();
+      logic [7:0] flagged;
 
-      foreach (plan_dropped[stream]) begin
-        dropped[stream] = plan_dropped[stream];
+      foreach (plan_flagged[stream]) begin
+        flagged[stream] = plan_flagged[stream];
       end
-      expect_register(REG_ERROR, ERROR_CORE_RESET | {24'd0, dropped}, what);
+      return flagged;
+    endfunction
+
+    task expect_error_clean(string what);
+      expect_register(REG_ERROR, ERROR_CORE_RESET | {24'd0, flagged_mask()}, what);
     endtask
 
     task check_config(output logic [31:0] value);
       read_ok(REG_CONFIG, value);
-      if (value !== CONFIG_VALUE) begin
-        check_fail($sformatf("CONFIG reads %08h, expected %08h", value, CONFIG_VALUE));
+      if (value !== config_expected) begin
+        check_fail($sformatf("CONFIG reads %08h, expected %08h (version %04h under test)",
+                             value, config_expected, bench_version));
+      end
+    endtask
+
+    // ========================================================================
+    // Poisoned tokens
+    // ========================================================================
+    // Kinds are 0 (plain literal), 1 (matched literal) and 2 (no-literal).
+    function logic [31:0] poison_word(int stream, int kind, bit last);
+      logic [31:0] word;
+
+      word = literal_word(stream, 8'(main_random()), 0);
+      word[TOK_MATCHED] = (kind == 1);
+      word[TOK_NO_LIT] = (kind == 2);
+      word[21] = last;
+      word[WORD_POISON] = 1'b1;
+      return word;
+    endfunction
+
+    // Version 0x0100 keeps open the chunks that a poisoned token ends in
+    // version 0x0101, so that the plan can drain either way.
+    function void close_open_chunks();
+      for (int stream = 0; stream < 8; stream++) begin
+        if (plan_open[stream]) begin
+          plan_token({7'd0, 3'(stream), 1'b1, 1'b1, 20'(main_random())});
+        end
+      end
+    endfunction
+
+    function void clear_flagged();
+      for (int stream = 0; stream < 8; stream++) begin
+        plan_flagged[stream] = 1'b0;
+      end
+    endfunction
+
+    // Read once the shadows have surely taken the core's state
+    task settled_register(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] want,
+                          input string what);
+      logic [31:0] value;
+
+      ring_cycles(SHADOW_LAG + 1);
+      read_ok(address, value);
+      if ((value & mask) !== want) begin
+        check_fail($sformatf("%s: register %02h reads %08h (mask %08h), expected %08h",
+                             what, address, value, mask, want));
+      end
+    endtask
+
+    // Open bit, ERROR bit and BYTES_LAST of a present stream against the
+    // plan, once the bytes of a chunk that the plan ends are out. Missing
+    // bytes are reported here and stop the run at the next drain.
+    task expect_stream_state(int stream, string what, int limit = 40000);
+      logic [31:0] status;
+      logic [31:0] error;
+      logic [31:0] count;
+      longint      start;
+
+      start = cycle;
+      while (!plan_open[stream] && expect_q[stream].size() != 0 && cycle - start < limit) begin
+        @(posedge clk);
+      end
+      if (!plan_open[stream] && expect_q[stream].size() != 0) begin
+        check_fail($sformatf("stream %0d %s: %0d expected bytes missing after %0d cycles",
+                             stream, what, expect_q[stream].size(), limit));
+      end
+      ring_cycles(SHADOW_LAG + 1);
+      read_ok(REG_STATUS, status);
+      read_ok(REG_ERROR, error);
+      read_ok(REG_BYTES_LAST + 7'(stream), count);
+      if (status[stream] !== plan_open[stream]) begin
+        check_fail($sformatf("stream %0d %s: STATUS open bit %0b, expected %0b",
+                             stream, what, status[stream], plan_open[stream]));
+      end
+      if (error[stream] !== plan_flagged[stream]) begin
+        check_fail($sformatf("stream %0d %s: ERROR bit %0b, expected %0b",
+                             stream, what, error[stream], plan_flagged[stream]));
+      end
+      if (longint'(count) != last_chunk_bytes[stream]) begin
+        check_fail($sformatf("stream %0d %s: BYTES_LAST reads %0d, the last chunk had %0d bytes",
+                             stream, what, count, last_chunk_bytes[stream]));
       end
     endtask
 
@@ -1364,6 +1469,91 @@ module leine_rce_tb;
       wait_drained();
       check_identical_chunks();
       expect_error_clean("ERROR after back-to-back chunks");
+
+      if (poison_version) begin
+        poison_case();
+      end else begin
+        reserved_bit63();
+      end
+    endtask
+
+    // Version 0x0100: each chunk goes three times, with bit 63 clear on every
+    // token, set on every token and set at random, among random reserved bits.
+    // The copies must code alike and flag nothing.
+    task reserved_bit63();
+      logic [31:0] words [$];
+      logic [31:0] word;
+      int          kind;
+
+      wait_drained();
+      bit63_exact = 1'b1;
+      for (int stream = 0; stream < streams_present; stream++) begin
+        kind = stream % 5;
+        gen_chunk(stream, (kind == 2) ? 0 : main_range(1, 30), kind);
+        words = gen_q[stream];
+        for (int copy = 1; copy < 3; copy++) begin
+          foreach (words[index]) begin
+            word = words[index];
+            word[WORD_POISON] = (copy == 1) || main_chance(50);
+            gen_q[stream].push_back(word);
+          end
+        end
+      end
+      plan_generated(1'b1);
+      wait_drained();
+      bit63_exact = 1'b0;
+      check_identical_chunks();
+      settled_register(REG_STATUS, 32'hFF, 32'h0, "open chunks after tokens with bit 63 set");
+      expect_error_clean("ERROR after tokens with bit 63 set in version 0x0100");
+    endtask
+
+    // Version 0x0101: the poison case, with its back-to-back tokens taken on
+    // consecutive cycles, then byte counts, open bits and ERROR
+    task poison_case();
+      logic [7:0] poisoned;
+      int         base;
+      int         same_stream;
+      int         two_streams;
+
+      wait_drained();
+      log_accepts = 1'b1;
+      base = accept_cycle.size();
+      run_case("poison");
+
+      poisoned = 8'h00;
+      same_stream = 0;
+      two_streams = 0;
+      for (int position = 0; position < case_tokens; position++) begin
+        if (!case_tok[position][WORD_POISON]) begin
+          continue;
+        end
+        poisoned[case_tok[position][24:22]] = 1'b1;
+        if (position == 0 || !case_tok[position - 1][WORD_POISON]) begin
+          continue;
+        end
+        if (accept_cycle[base + position] != accept_cycle[base + position - 1] + 1) begin
+          check_fail($sformatf("poison: tokens %0d and %0d of the case taken %0d cycles apart, not back to back",
+                               position - 1, position, accept_cycle[base + position] - accept_cycle[base + position - 1]));
+        end else if (case_tok[position][24:22] == case_tok[position - 1][24:22]) begin
+          same_stream++;
+        end else begin
+          two_streams++;
+        end
+      end
+      if (same_stream == 0 || two_streams == 0) begin
+        check_fail($sformatf("poison: %0d back-to-back pairs on one stream and %0d on two streams, need both",
+                             same_stream, two_streams));
+      end
+      $display("poison: %0d back-to-back pairs on one stream and %0d on two streams", same_stream, two_streams);
+      log_accepts = 1'b0;
+
+      for (int stream = 0; stream < streams_present; stream++) begin
+        expect_register(REG_BYTES_LAST + 7'(stream), 32'(last_chunk_bytes[stream]),
+                        $sformatf("BYTES_LAST of stream %0d after the poison case", stream));
+      end
+      settled_register(REG_STATUS, 32'hFF, 32'h0, "open chunks after the poison case");
+      settled_register(REG_ERROR, 32'hFFFF_FFFF, ERROR_CORE_RESET | 32'(poisoned), "ERROR after the poison case");
+      expect_error_clean("ERROR after the poison case against the plan");
     endtask
 
     // ========================================================================
@@ -1808,7 +1998,7 @@ module leine_rce_tb;
         end
       end
       reg_read(REG_CONFIG, value, nack);
-      if (nack || value !== CONFIG_VALUE) begin
+      if (nack || value !== config_expected) begin
         check_fail($sformatf("CONFIG during the core reset: %08h, nack %0b", value, nack));
       end
       if (rst_n) begin
@@ -1938,7 +2128,7 @@ module leine_rce_tb;
                              pkt_forwarded[first_id % PACKETS]));
       end
       if (pkt_dropped[third_id % PACKETS] || pkt_nack[third_id % PACKETS]
-          || packet_data(third_id) !== CONFIG_VALUE) begin
+          || packet_data(third_id) !== config_expected) begin
         check_fail($sformatf("CONFIG read right after the ring reset: %08h, nack %0b, dropped %0b",
                              packet_data(third_id), pkt_nack[third_id % PACKETS], pkt_dropped[third_id % PACKETS]));
       end
@@ -1990,13 +2180,13 @@ module leine_rce_tb;
           check_fail($sformatf("CONFIG read with its header %0d cycles after the release not dropped whole", delay));
         end
         if (delay == RING_RELEASE_DROP && (pkt_dropped[first_id % PACKETS] || pkt_nack[first_id % PACKETS]
-                                           || packet_data(first_id) !== CONFIG_VALUE)) begin
+                                           || packet_data(first_id) !== config_expected)) begin
           check_fail($sformatf("CONFIG read with its header %0d cycles after the release: %08h, nack %0b, dropped %0b",
                                delay, packet_data(first_id), pkt_nack[first_id % PACKETS],
                                pkt_dropped[first_id % PACKETS]));
         end
         if (pkt_dropped[second_id % PACKETS] || pkt_nack[second_id % PACKETS]
-            || packet_data(second_id) !== CONFIG_VALUE) begin
+            || packet_data(second_id) !== config_expected) begin
           check_fail($sformatf("CONFIG read after a release with %0d idle cycles: %08h, nack %0b, dropped %0b",
                                delay, packet_data(second_id), pkt_nack[second_id % PACKETS],
                                pkt_dropped[second_id % PACKETS]));
@@ -2184,6 +2374,113 @@ module leine_rce_tb;
         poll_register(REG_ERROR, 32'hFF, {24'd0, ~PRESENT_MASK}, "tokens for absent streams not flagged", value);
       end
       wait_drained();
+      poison_drops();
+    endtask
+
+    // Poisoned tokens to enabled, disabled and absent streams. The plan
+    // follows the version under test, so in version 0x0100 the same tokens
+    // show that bit 63 changes nothing.
+    task poison_drops();
+      logic [31:0] value;
+      int          stream;
+      int          planned;
+      int          seen;
+      int          expected;
+
+      stream = 2;
+      wait_drained();
+      write_ok(REG_ERROR, 32'hFFFF_FFFF);
+      clear_flagged();
+      settled_register(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR before the poisoned tokens");
+
+      // Open chunk ended by a poisoned plain literal without tlast
+      gen_chunk(stream, 20, 0);
+      void'(gen_q[stream].pop_back());
+      plan_generated();
+      wait_stream_taken(stream);
+      settled_register(REG_STATUS, 32'h1 << stream, 32'h1 << stream, "chunk open before the poisoned token");
+      plan_token(poison_word(stream, 0, 1'b0));
+      wait_stream_taken(stream);
+      expect_stream_state(stream, "after a poisoned literal without tlast");
+      close_open_chunks();
+      wait_drained();
+
+      // Poisoned first token without tlast, an empty chunk
+      plan_token(poison_word(stream, 2, 1'b0));
+      wait_stream_taken(stream);
+      expect_stream_state(stream, "after a poisoned first token");
+      if (poison_version && last_chunk_bytes[stream] != 5) begin
+        check_fail($sformatf("stream %0d: poisoned first token gave a chunk of %0d bytes, not 5",
+                             stream, last_chunk_bytes[stream]));
+      end
+      close_open_chunks();
+      wait_drained();
+
+      // Disabled chunk ended by a poisoned matched literal, then the stream
+      // enabled and its next chunk coded whole
+      for (int last = 0; last < 2; last++) begin
+        write_ok(REG_ENABLE, {24'd0, PRESENT_MASK & ~(8'h1 << stream)});
+        poll_register(REG_STATUS, 32'h1 << (24 + stream), 32'h0, "stream 2 still enabled for its next chunk", value);
+        plan_enable[stream] = 1'b0;
+        gen_chunk(stream, 15, 0);
+        void'(gen_q[stream].pop_back());
+        plan_generated();
+        plan_token(poison_word(stream, 1, last[0]));
+        wait_stream_taken(stream);
+        expect_stream_state(stream, $sformatf("after a poisoned token (tlast %0d) to a disabled chunk", last));
+
+        // Version 0x0100 keeps the disabled chunk open without tlast, so the
+        // next chunk is dropped with it
+        expected = (poison_version || last == 1) ? 1 : 0;
+        write_ok(REG_ENABLE, {24'd0, PRESENT_MASK});
+        plan_enable[stream] = 1'b1;
+        poll_register(REG_STATUS, 32'h1 << (24 + stream), plan_open[stream] ? 32'h0 : 32'h1 << (24 + stream),
+                      "chunk-enabled bit of stream 2 after enabling", value);
+        planned = plan_chunk_hash[stream].size();
+        seen = chunks_seen[stream];
+        gen_chunk(stream, 30, 0);
+        plan_generated();
+        wait_drained();
+        planned = plan_chunk_hash[stream].size() - planned;
+        if (chunks_seen[stream] - seen != expected || planned != expected) begin
+          check_fail($sformatf("stream %0d: %0d chunks after enabling (%0d planned), expected %0d", stream,
+                               chunks_seen[stream] - seen, planned, expected));
+        end
+        expect_stream_state(stream, "after the chunk that follows the enable");
+        $display("poison: bit 63 token (tlast %0d) to a disabled chunk, %0d chunks coded after enabling",
+                 last, planned);
+      end
+
+      // Streams 6 and 7 end open chunks with poisoned tokens while every
+      // present stream has a chunk open, which must not end
+      for (int number = 0; number < streams_present; number++) begin
+        gen_chunk(number, 4, 0);
+        void'(gen_q[number].pop_back());
+      end
+      plan_generated();
+      for (int number = 6; number < 8; number++) begin
+        gen_chunk(number, 5, 0);
+        void'(gen_q[number].pop_back());
+        gen_q[number].push_back(poison_word(number, number - 6, number == 6));
+      end
+      plan_generated();
+      for (int number = 0; number < streams_present; number++) begin
+        gen_chunk(number, 6, 0);
+      end
+      plan_generated();
+      wait_tokens_taken();
+      close_open_chunks();
+      wait_drained();
+      settled_register(REG_STATUS, 32'hFF, 32'h0, "open chunks after poisoned tokens to streams 6 and 7");
+      settled_register(REG_ERROR, 32'hFF, {24'd0, flagged_mask()}, "ERROR after poisoned tokens to streams 6 and 7");
+
+      // Every ERROR bit cleared by W1C
+      write_then_read(REG_ERROR, 32'hFFFF_FFFF, REG_ERROR, value);
+      if (value !== 32'h0) begin
+        check_fail($sformatf("ERROR read right after its W1C of every bit reads %08h", value));
+      end
+      clear_flagged();
+      settled_register(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after clearing the poisoned tokens' bits");
     endtask
 
     // ========================================================================
@@ -2221,6 +2518,76 @@ module leine_rce_tb;
       stall_percent = 0;
       wait_drained();
       expect_error_clean("ERROR after backpressure");
+      poison_full_fifo();
+    endtask
+
+    // A poisoned token on stream 1 with its token FIFO full, the output held
+    // so that the lane stalls and the intake fills behind it. The first pass
+    // finds how many tokens the block then takes and offers the poisoned
+    // token at the port while s_tok_tready is low. The second offers one
+    // token fewer of the same chunk ahead of it, so that it waits for a
+    // credit inside the intake.
+    task poison_full_fifo();
+      logic [31:0] probe [$];
+      int          stream;
+      int          capacity;
+      int          held;
+      string       where;
+
+      stream = 1;
+      gap_percent = 0;
+      wait_drained();
+      gen_chunk(stream, 400, 0);
+      probe = gen_q[stream];
+      gen_q[stream].delete();
+      for (int pass = 0; pass < 2; pass++) begin
+        stall_percent = 100;
+        if (pass == 0) begin
+          capacity = 0;
+          held = 0;
+          while (held < 300 && capacity < 399) begin
+            plan_token(probe[capacity]);
+            capacity++;
+            wait_stream_taken(stream);
+            held = 0;
+            while (held < 300 && !s_tok_tready) begin
+              core_cycles(1);
+              held++;
+            end
+          end
+          if (held < 300) begin
+            fatal("poison: the intake never filled with the output held");
+          end
+          plan_token(poison_word(stream, 0, 1'b0));
+          where = "held at the port";
+          core_cycles(200);
+          if (accepted_tokens[stream] == planned_tokens[stream]) begin
+            check_fail("poison: poisoned token taken while the intake was full");
+          end
+        end else begin
+          for (int index = 0; index < capacity - 1; index++) begin
+            plan_token(probe[index]);
+          end
+          plan_token(poison_word(stream, 1, 1'b1));
+          where = "waiting inside the intake";
+          wait_stream_taken(stream);
+          held = 0;
+          while (held < 300 && !s_tok_tready) begin
+            core_cycles(1);
+            held++;
+          end
+          if (held < 300) begin
+            check_fail("poison: intake not full with the poisoned token inside it");
+          end
+        end
+        $display("poison: pass %0d, %0d tokens fill the intake, poisoned token %s", pass, capacity, where);
+        stall_percent = 0;
+        wait_stream_taken(stream);
+        expect_stream_state(stream, $sformatf("after a poisoned token behind a full FIFO (pass %0d)", pass));
+        close_open_chunks();
+        wait_drained();
+      end
+      expect_error_clean("ERROR after poisoned tokens behind a full FIFO");
     endtask
 
     // ========================================================================
@@ -2574,7 +2941,8 @@ module leine_rce_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
-  bench_runs runs;
+  bench_runs   runs;
+  logic [31:0] config_value;
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2590,6 +2958,16 @@ module leine_rce_tb;
       case_folder = "tests/cases";
     end
     watchdog_ns = (test_name == "long_chunk") ? LONG_WATCHDOG_NS : WATCHDOG_NS;
+    bench_version = VERSION_BASE;
+    if ($test$plusargs("version=")) begin
+      if (!$value$plusargs("version=0x%h", bench_version)
+          || !(bench_version inside {VERSION_BASE, VERSION_POISON})) begin
+        fatal("+version must be 0x0100 or 0x0101");
+      end
+    end
+    poison_version = (bench_version == VERSION_POISON);
+    bit63_exact = 1'b0;
+    config_expected = {bench_version, 8'(STREAMS), 8'(LANES)};
 
     main_state = 32'h9E37_79B9 ^ 32'(seed);
     core_state = 32'h85EB_CA6B ^ (32'(seed) << 8);
@@ -2656,7 +3034,7 @@ module leine_rce_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("run %s, seed %0d, clk period %0.3f ns, version %04h", test_name, seed, period_ns, bench_version);
     run_clocks();
     fork
       begin
@@ -2687,11 +3065,13 @@ module leine_rce_tb;
       default:           fatal($sformatf("unknown run %s", test_name));
     endcase
 
-    // Nothing may follow the last planned byte
+    // Nothing may follow the last planned byte, and the block is the version
+    // under test
     runs.core_cycles(200);
     if (runs.bytes_awaited() != 0) begin
       check_fail($sformatf("%0d expected bytes never came out", runs.bytes_awaited()));
     end
+    runs.check_config(config_value);
     $display("run %s: %0d cycles, %0d tokens, %0d errors", test_name, cycle, tokens_accepted, error_count);
     if (error_count != 0) begin
       $display("BENCH FAIL: %0d errors", error_count);
