@@ -51,7 +51,8 @@ COMMON_INPUTS    := $(DESIGN_JSON) flow/config.mk flow/constraints scripts/stage
 SYNTH_INPUTS     := $(COMMON_INPUTS) $(RTL) scripts/cell_count.py flow/tcl/synth_memories.tcl
 FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(STAMPS)/synth.sha flow/tcl/plan.tcl flow/tcl/floorplan_size.tcl \
 	flow/tcl/pins.tcl flow/tcl/scan_swap.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl flow/tcl/pdn_finish.tcl
-GPLACE_INPUTS    := $(COMMON_INPUTS) $(STAMPS)/floorplan.sha flow/tcl/scan_stitch.tcl
+GPLACE_INPUTS    := $(COMMON_INPUTS) $(STAMPS)/floorplan.sha flow/tcl/spare_cells.tcl flow/tcl/scan_stitch.tcl \
+	flow/tcl/plan.tcl
 PLACE_INPUTS     := $(COMMON_INPUTS) $(STAMPS)/gplace.sha flow/tcl/place_repair.tcl flow/tcl/timing_report.tcl
 CTS_INPUTS       := $(COMMON_INPUTS) $(STAMPS)/place.sha flow/back_end.mk flow/tcl/plan.tcl flow/tcl/cts_prepare.tcl flow/tcl/sinks.tcl \
 	flow/tcl/cts_finish.tcl flow/tcl/scan_reorder.tcl flow/tcl/clock_report.tcl flow/tcl/timing_report.tcl
@@ -319,6 +320,12 @@ include tests/tests.mk
 include eco/eco.mk
 
 # ----------------------------------------------------------------------------
+# Late change LC-1: version 0x0101 RTL and its metal-only ECO
+# ----------------------------------------------------------------------------
+include eco/lc1/lc1.mk
+include eco/lc1/meco.mk
+
+# ----------------------------------------------------------------------------
 # Own sign-off scripts
 # ----------------------------------------------------------------------------
 # Each -fault target damages a copy of its input and passes only if the
@@ -341,6 +348,37 @@ scan-sim:
 
 scan-sim-fault:
 	$(SCAN_SIM) --fault swap --out $(OWN_CHECKS)/scan-$(SCAN_STAGE)-swap
+
+# Spare cells by master and region, and their reach over the logic. Each
+# fault must make its own rule fail.
+SPARE_STAGE  ?= 3_place
+SPARE_ODB    ?= $(RESULTS)/$(SPARE_STAGE).odb
+SPARE_REPORT  = ODB=$(SPARE_ODB) PROJECT_DIR=$(CURDIR) $(if $(wildcard $(KIT)/banned.txt),BANNED=$(KIT)/banned.txt) \
+	$(OPENROAD) scripts/spare_report.tcl
+SPARE_FAULTS := slvt:threshold open:tied reach:reach clock:flops supply:supply
+
+.PHONY: spare-report spare-report-fault spare-final spare-eco
+
+spare-report:
+	@mkdir -p $(OWN_CHECKS)
+	$(SPARE_REPORT) 2>&1 | tee $(OWN_CHECKS)/spare_report_$(SPARE_STAGE).log
+
+spare-report-fault:
+	@mkdir -p $(OWN_CHECKS)
+	@for pair in $(SPARE_FAULTS); do \
+	  fault=$${pair%%:*}; rule=$${pair#*:}; log=$(OWN_CHECKS)/spare_fault_$$fault.log; \
+	  if BREAK=$$fault $(SPARE_REPORT) > $$log 2>&1; then \
+	    echo "fault $$fault: the check passed"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$rule:" $$log || { echo "fault $$fault: no failure of rule $$rule"; exit 1; }; \
+	  echo "fault $$fault: $$(grep -m1 "^FAIL $$rule:" $$log)"; \
+	done
+
+spare-final: repair
+	$(MAKE) --no-print-directory spare-report SPARE_STAGE=6_final SPARE_ODB=$(REPAIR)/6_final.odb
+
+spare-eco: eco
+	$(MAKE) --no-print-directory spare-report SPARE_STAGE=eco SPARE_ODB=$(ECO)/6_final.odb
 
 # Floorplan, threshold mix and scan rules on the routed block
 floorplan-final: repair
@@ -372,11 +410,13 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run worst-paths eco-worst-paths own-checks floorplan-final scan-final floorplan-eco scan-eco
 
-# The frozen block first, then the PDK revision ECO made from it. Every step
-# runs whatever the verdict of the steps before it.
+# The frozen block first, then the PDK revision ECO made from it, then the
+# metal-only ECO of late change LC-1 on that. Every step runs whatever the
+# verdict of the steps before it.
 signoff: repair
 	python3 scripts/ci_steps.py signoff-run worst-paths routed-timing clock-image own-checks handoff-frozen \
-	  frozen-revised-signoff eco-signoff-run eco-worst-paths eco-routed-timing eco-own-checks handoff-eco eco-changes eco-slack
+	  frozen-revised-signoff eco-signoff-run eco-worst-paths eco-routed-timing eco-own-checks handoff-eco eco-changes eco-slack \
+	  meco-signoff-run meco-worst-paths meco-routed-timing meco-own-checks handoff-meco meco-changes
 
 signoff-run: repair
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -393,4 +433,4 @@ eco-worst-paths:
 	grep "^==" $(ECO_SIGNOFF_OUT)_worst_paths.txt
 
 own-checks: repair
-	python3 scripts/ci_steps.py fourstate scan-final floorplan-final
+	python3 scripts/ci_steps.py fourstate scan-final floorplan-final spare-final

@@ -416,3 +416,78 @@ below, and all three were fixed before the step was routed in a full run.
      - minor
      - The guard is part of the stamp's value.
      - the stage stamp of ``make repair``
+
+The spare-cell plan (specification, section 14) and the plan of the
+metal-only ECO of late change LC-1 (section 15) were reviewed in the same
+way, before the base run, by a reviewer with no part in them. The reviewer
+had the specification drafts, the planned gate-level edits, the flow scripts
+and a placed trial with the first cluster plan, and ran probes of that
+trial, an exhaustive truth-table check of the planned gates against the
+0x0101 RTL, a coverage grid over the sites and static timing of the
+kit-revision block at SS and FF. The truth-table check found the planned
+edits equal to the 0x0101 RTL, including a poisoned token held in the second
+entry while the head is held, and the setup margins of the intake paths that
+the edits lengthen were found ample (509 ps on the head decision). The
+findings are listed below, and all five were fixed before the base run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The spare gates and ties were marked do-not-touch before
+       ``global_connect``, which skips such a cell (ODB-0383). In the
+       trial, 1,836 supply pins of 918 spares had no net, which the
+       sign-off supply rule would fail on all three blocks. The spare
+       report read no supply pin and passed.
+     - serious
+     - Supplies are connected before the mark. The report has a supply
+       rule, and ``make spare-report-fault`` opens one VDD pin and requires
+       that rule to fail.
+     - ``make spare-report`` and ``spare-report-fault``; the grid check of
+       the sign-off runs
+   * - SP-2
+     - The planned path from ``s_tok_tdata[63]`` to the second entry's
+       poison flop (buffer, NAND2, OAI21, about 30 to 37 ps at FF) was 13
+       to 20 ps short of the 50.2 ps that the port needs for hold, and the
+       head entry's path about 5 ps short. The mix had no delay cell, and
+       every other token input of the base block needed an HB4 hold cell.
+     - serious
+     - Every cluster holds two HB4xp67 cells, and the edit list puts one
+       after the port's spare buffer.
+     - hold at FF in the sign-off of ``leine_rce_meco``
+   * - SP-3
+     - The west margin of both macro rows (x from 3.5 to 40.9 um) had no
+       cluster within 40 um. A cell placed at (20, 40) would lie 48.6 um
+       from the nearest one; the rule held only because the placer left the
+       margin empty.
+     - minor
+     - The west margin gets two sites in each row, as a channel does.
+     - ``make spare-report`` (reach over every logic cell)
+   * - SP-4
+     - The report compared each cluster's mix by master name, all LVT,
+       while RVT is allowed and hold repair swaps scan flops to RVT. A
+       spare flop so swapped would fail the mix rule wrongly.
+     - minor
+     - The mix is compared by function and drive, and the threshold rule
+       alone judges the flavour.
+     - ``make spare-report-fault`` (the threshold fault)
+   * - SP-5
+     - The draft gave a cluster area that the report did not (4.25 against
+       4.10 um2), said that every spare flop took the nearest register's
+       clock while the code split them, and gave a tie load limit that the
+       Liberty does not set. An edit list naming a flop on a gated clock
+       would have put a poison register behind a stream's gate.
+     - minor
+     - The section gives the report's figures and the clock rule, and the
+       edit list checks each taken flop's clock (``clock:clk``), which the
+       stage verifies before any edit. A placed trial then showed that
+       spare flops on gated clocks leave their next state undecided in the
+       equivalence check, so every spare flop is now on a free-running
+       clock.
+     - the stage's clock check; the equivalence check of the base blocks

@@ -932,3 +932,211 @@ spacing. A pin without an access point (DRT-1231), or a net that the router rips
 up across the window's edge (DRT-0255), makes its net lose its wires too,
 and the route starts again in a window that takes the net in. The stage fails on any routing
 violation that is left.
+
+
+13. Version 0x0101
+==================
+
+Hardware version 0x0101 adds poisoned tokens (LEINE-RCE Interface, section
+3.5). It is built into the routed block as a metal-only change from spare
+cells, so its RTL differs from version 0x0100 only in the intake and in
+``VERSION`` of ``rce_pkg``, and every register of version 0x0100 keeps its
+name and its next-state function while no poisoned token is present.
+
+13.1 Intake change
+------------------
+
+Each skid-buffer entry holds a poison bit beside its tlast bit. The bit is
+loaded from ``s_tok_tdata[63]`` through the same entry muxing as tlast and
+moves with its token from the second entry to the head. Poison is the top
+field of the entry, so the other fields keep their bit positions and their
+register names. The poison bit adds the two registers below.
+
+==================  =====================================================
+Register            Content
+==================  =====================================================
+``head[27]``        poison bit of the head entry
+``second[27]``      poison bit of the second entry
+==================  =====================================================
+
+At the head, poison is ORed into the tlast bit and the no-literal bit wherever
+these decide or are dispatched. The stored bits are left as they are, and a
+held entry keeps them. A poisoned head is therefore never skipped. It needs a
+credit when its chunk is enabled, and it is dispatched as a no-literal token
+with tlast. A flush marked on it completes without output after it, as behind
+any token that ends its chunk. The registers whose next state reads the
+poison bit of the head are listed below.
+
+==================  =====================================================
+Register            Effect of a poisoned head
+==================  =====================================================
+``open``            cleared for the token's stream, as by tlast
+``send_data[20]``   no-literal bit set
+``send_last``       set
+``end_sent``        set for the stream when the token is dispatched
+``drop_event``      set for the stream whether the token is dispatched or
+                    dropped
+==================  =====================================================
+
+Through the skip decision the poison bit also reaches the dispatch of the
+head, so the entry registers, ``ready``, ``credit``, ``send_valid`` and
+``send_slot`` see it as they see a no-literal token with tlast. CONFIG
+[31:16] reads 0x0101, a constant of the ring node.
+
+13.2 RTL of the two versions
+----------------------------
+
+The files in ``rtl/`` are version 0x0100, from which the signed-off block is
+built, and they are never edited for version 0x0101. Version 0x0101 is the
+unified diff ``eco/lc1/rtl.patch``, which make applies to a copy of those
+files. The two versions are built as listed below.
+
+=======  ==========================  =================  ==========================
+Version  Sources                     Make targets       Netlist
+=======  ==========================  =================  ==========================
+0x0100   ``rtl/``, listed in         ``synth``          ``build/flow/results/``
+         ``design.json``
+0x0101   ``build/lc1/rtl/``, listed  ``lc1-rtl``,       ``build/lc1/flow/results/``
+         in ``eco/lc1/design.json``  ``lc1-synth``
+=======  ==========================  =================  ==========================
+
+``lc1-rtl`` copies ``rtl/`` and applies the patch without fuzz, and it fails
+and removes the copy when a hunk does not apply. It runs again only when the
+content of ``rtl/`` or of the patch changes. ``lc1-synth`` runs the
+block's ``synth`` stage on the copy, with the same settings, into a build
+folder of its own. Its netlist is the reference against which the
+metal-only change is proven equivalent.
+
+
+14. Spare cells
+===============
+
+The base layers carry clusters of spare cells, so that a functional change
+after the masks are made can be done on the metal layers alone. Every
+cluster has the same mix, given below. Every cell is LVT, and none is a cell
+that the kit revision bans (section 12), so the kit-revision ECO never swaps
+one.
+
+=====================  =====  ==============================================
+Cell                   Count  Use in an ECO
+=====================  =====  ==============================================
+TIELOx1                2      ties the cluster's spare inputs, and ties an ECO
+                              input low
+TIEHIx1                1      ties an ECO input high
+INVx2                  4      inversion, polarity of a flop's QN
+BUFx2                  2      a long or loaded connection
+NAND2x1, NOR2x1        4 + 4  two-input logic
+NAND3x1, NOR3x1        1 + 1  three-input logic
+AOI21x1, OAI21x1       2 + 2  and-or logic in one stage
+AOI22x1                2      a multiplexer, with an inverter
+XOR2x1                 2      comparison and parity
+HB4xp67                2      hold delay of a new path from an input port
+SDFHx1                 4      a register, already on a scan chain and a
+                              clock leaf
+=====================  =====  ==============================================
+
+The clusters lie at planned sites, which ``plan::spare_sites`` derives from
+the floorplan (section 8). Ten sites are spaced evenly along the spine's
+centre line, 32 um apart, so the intake, each lane, the packer and the ring
+node each have one beside them. Each of the six channels, the east one
+included, and the west margin beside the first macros have two sites in each
+macro row, at a quarter and at three quarters of the row's height. Every
+standard cell of the logic must lie within 40 um of a cluster's centre, which
+keeps the added wire of a change short. The 38 clusters hold 163.4 um2, 2.1%
+of the 7,770 um2 of other standard cells, and the farthest logic cell lies
+34.4 um from a cluster (``make spare-report`` on the placement of run R24).
+
+The clusters are created after global placement, before the scan chains are
+stitched, and are legalized with the logic by detailed placement. Each spare
+gate's inputs are tied to one of the cluster's two TIELO cells, alternating
+pin by pin, and outputs are left open. The supply pins are connected before
+the gates and ties are marked do-not-touch, because ``global_connect`` skips
+such a cell. The mark keeps repair, the clock tree and the kit-revision ECO
+from removing, sizing or swapping them.
+
+The spare flops cannot be marked do-not-touch, because the clock tree
+builder stops on such a flop. Before the tree is built, each spare flop's
+clock pin is joined to the clock net of the nearest free-running register,
+which is the ``clk`` or ``ring_clk`` port's net, so the tree makes it a sink
+of a leaf that serves the logic around it. Its D pin is tied low and its SE
+pin is on ``scan_en``, and the chains are stitched through it like any other
+flop (section 6). A spare flop that an ECO takes therefore stays scanned, and
+its clock needs no change to the tree. No spare flop is on a gated clock. A
+flop with a tied D behind a shut gate holds its start value, so its next
+state is undecided in the equivalence check, which a placed trial showed for
+three such flops. An ECO in a stream's gated logic takes a free-running flop
+and holds it with a spare AOI22 as a multiplexer.
+
+``make spare-report`` reports the spares of a database by master and region,
+the spares that an ECO has taken with their nets, and the largest distance
+from a logic cell to the nearest cluster. It fails when a cluster differs
+from the planned mix in function or drive, a spare is not LVT or RVT or is
+banned, a spare supply pin is not on its supply net, a spare input is open, a
+spare flop is off its chain, scan enable or clock, a free spare gate is not
+marked do-not-touch, or a logic cell lies beyond 40 um. ``make
+spare-report-fault`` puts one fault of each kind into a loaded copy and
+requires the matching rule to fail.
+
+
+15. Late change LC-1 by metal-only ECO
+======================================
+
+Version 0x0101 (section 13) is built into the kit-revision ECO block as a
+metal-only change, ``leine_rce_meco``. The cells and their places, fill
+included, stay exactly those of ``leine_rce_eco``, and only the connections
+of spare cells and of the pins that they take over change.
+
+15.1 Derivation of the edits
+----------------------------
+
+No tool computes a functional patch, so the edits are derived by hand from
+the netlist of the resynthesised 0x0101 RTL. Both versions' netlists are
+compared in the intake and the ring node. The 0x0101 netlist adds the poison
+bit of the head and second skid-buffer entries (``head[27]``,
+``second[27]``), with the same entry multiplexing as the ``last`` bit, and
+takes the poison bit into the head's end-of-chunk, no-literal and drop
+decisions. In the ring node it sets bit 16 of the read value for address
+0x05. Each added function is built from spare cells of the three spine
+clusters beside the intake and of the one beside the ring node, on the nets
+that the base netlist already has for the ``last`` bit's multiplexing and on
+the buffered ring input. The two new registers are spare flops on the
+free-running ``clk``, and they keep the inverted output convention of the
+base netlist, in which QN carries the complement of the stored bit.
+
+The new path from ``s_tok_tdata[63]`` runs through a spare buffer and an HB4
+delay cell beside the port. The port has no input delay at FF, and without
+the delay cell the path to the second entry's poison flop is two or three
+gates short of the flop's hold time. Every other token input of the base
+block needed a hold cell for the same reason.
+
+15.2 Edit list
+--------------
+
+The edits are a committed list, ``eco/lc1/edits.txt``, one connection a line:
+the cell, its pin, the net that the pin is expected on, the net to connect,
+and the reason. A net is named by ``pin:CELL/PIN`` (the net on that pin
+before any edit), ``port:NAME``, ``buffered:NAME`` (the net after a port's
+input buffer) or ``new:NAME`` (a net that the ECO creates). ``tie`` and
+``open`` expect a spare's tied input or open output. A line with
+``clock:PORT`` on both sides changes nothing and requires the pin to be
+clocked from that port through buffers and inverters alone. All references
+are resolved before the first edit. The stage stops with an error when a
+named spare is missing or already taken, when a cell or pin of the list is
+not found, when a pin is not on the net that the list expects, or when a
+spare flop is not on the clock that the list gives.
+
+15.3 Stage
+----------
+
+``make meco`` copies the routed ``leine_rce_eco`` database, applies the
+edits, checks that no cell, master, place or orientation changed, and routes
+only the nets whose pins changed, with the windowed route of section 12.2.
+It neither legalizes nor removes fill, which a metal-only change never needs.
+Its result is a flow variant of its own, whose final report extracts it on
+the revised rules and layer RC and whose GDS the flow writes, and its
+hand-off views are written as those of the other two blocks. The sign-off
+configuration ``signoff/leine_rce_meco.toml`` holds the frozen table: base
+layers, clock tree, ports, pins, pin order and outline unchanged from
+``leine_rce_eco``, with no exception. Its synthesised netlist is that of the
+0x0101 RTL, so the equivalence check proves the change, and its bench,
+coverage and mutants run on the 0x0101 RTL.

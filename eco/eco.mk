@@ -149,7 +149,7 @@ eco-routed-timing: eco
 	  $(OPENROAD) scripts/routed_timing.tcl 2>&1 | tee $(ECO_REPORTS)/6_routed_timing.log | grep "^Timing\|^Clocks"
 
 eco-own-checks: eco
-	python3 scripts/ci_steps.py banned-check scan-eco floorplan-eco
+	python3 scripts/ci_steps.py banned-check scan-eco floorplan-eco spare-eco
 
 # Worst slack of the three cases: the frozen block on the original PDK, the
 # frozen block on the revised PDK, and the ECO block

@@ -222,3 +222,63 @@ proc plan::spine {} {
   lassign [macro_size] width height
   return [list [expr {$y0 + $height}] [expr {$y1 - $height}]]
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# LVT only, none of them a cell that the kit revision bans. The two TIELO
+# cells tie the cluster's inputs, half each, and can tie an ECO input low.
+# The TIEHI is free. The HB4 delay cells give a new path from an input port,
+# which has no input delay at FF, its hold margin.
+namespace eval plan {
+  variable spare_mix {
+    tielo TIELOx1_ASAP7_75t_L  2
+    tiehi TIEHIx1_ASAP7_75t_L  1
+    inv   INVx2_ASAP7_75t_L    4
+    buf   BUFx2_ASAP7_75t_L    2
+    nand2 NAND2x1_ASAP7_75t_L  4
+    nor2  NOR2x1_ASAP7_75t_L   4
+    nand3 NAND3x1_ASAP7_75t_L  1
+    nor3  NOR3x1_ASAP7_75t_L   1
+    aoi21 AOI21x1_ASAP7_75t_L  2
+    oai21 OAI21x1_ASAP7_75t_L  2
+    aoi22 AOI22x1_ASAP7_75t_L  2
+    xor2  XOR2x1_ASAP7_75t_L   2
+    delay HB4xp67_ASAP7_75t_L  2
+    flop  SDFHx1_ASAP7_75t_L   4
+  }
+  variable spine_sites 10
+  variable spare_reach 40.0
+}
+
+# Cluster sites as {region x y}. Ten lie along the spine's centre line, 32 um
+# apart on this outline, so the intake, the lanes, the packer and the ring
+# node each have one beside them. Each channel, and the west margin beside
+# the first macros, gets two in each macro row, at a quarter and three
+# quarters of the row's height, which brings every cell there within the
+# reach.
+proc plan::spare_sites {} {
+  variable spine_sites
+  lassign [core] x0 y0 x1 y1
+  lassign [spine] spine_y0 spine_y1
+  set sites {}
+  set spine_y [expr {($spine_y0 + $spine_y1) / 2}]
+  for {set index 0} {$index < $spine_sites} {incr index} {
+    set x [expr {$x0 + ($index + 0.5) * ($x1 - $x0) / $spine_sites}]
+    lappend sites [list spine $x $spine_y]
+  }
+  set first_macro [lindex [macro_place 0 0 P] 0]
+  set channel 0
+  foreach span [concat [list [list $x0 $first_macro]] [channels]] {
+    lassign $span low high
+    set x [expr {($low + $high) / 2}]
+    foreach {row low_y high_y} [list north $spine_y1 $y1 south $y0 $spine_y0] {
+      foreach share {0.25 0.75} {
+        set region [expr {$channel == 0 ? "west $row" : "channel [expr {$channel - 1}] $row"}]
+        lappend sites [list $region $x [expr {$low_y + $share * ($high_y - $low_y)}]]
+      }
+    }
+    incr channel
+  }
+  return $sites
+}

@@ -3,7 +3,10 @@
 # ============================================================================
 # Chains 0 to 14 take the clk flops in horizontal bands from south to north,
 # chain 15 takes the ring_clk flops. Each chain runs west to east, from
-# scan_in at the west edge to scan_out at the east edge.
+# scan_in at the west edge to scan_out at the east edge. The spare cells are
+# placed first, so that their flops are stitched too.
+
+source $::env(PROJECT_DIR)/flow/tcl/spare_cells.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
