@@ -280,6 +280,12 @@ clock-image:
 	ODB=$(CLOCK_IMAGE_ODB) IMAGE=$(CLOCK_IMAGE) PROJECT_DIR=$(CURDIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/clock_image.tcl
 
+# Picture of the spare clusters on the placed block
+spare-image: place
+	rm -f $(REPORTS)/spares.png
+	ODB=$(RESULTS)/3_place.odb IMAGE=$(REPORTS)/spares.png DRAW=spare_image_draw.tcl PROJECT_DIR=$(CURDIR) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/clock_image.tcl
+
 congestion: place
 	ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/3_congestion.rpt \
 	  $(OPENROAD) scripts/congestion.tcl 2>&1 | tee $(REPORTS)/3_congestion.log | grep -A14 "Final congestion report"
@@ -357,7 +363,7 @@ SPARE_REPORT  = ODB=$(SPARE_ODB) PROJECT_DIR=$(CURDIR) $(if $(wildcard $(KIT)/ba
 	$(OPENROAD) scripts/spare_report.tcl
 SPARE_FAULTS := slvt:threshold open:tied reach:reach clock:flops supply:supply
 
-.PHONY: spare-report spare-report-fault spare-final spare-eco
+.PHONY: spare-report spare-report-fault spare-final spare-eco spare-image
 
 spare-report:
 	@mkdir -p $(OWN_CHECKS)

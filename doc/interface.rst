@@ -315,8 +315,8 @@ BYTES_TOTAL    [31:0]     coded bytes of stream (address - 0x18) sent since
 An ERROR bit written with 1 is cleared. An event in the same cycle as the
 clear of its bit sets the bit. A stream is inside a chunk, for STALLS, from
 its chunk's first coded bit until the token that ends the chunk (a literal or
-no-literal token with ``s_tok_tlast``, or the token that a FLUSH inserts)
-reaches the stream. A literal is known to be the last only when that token
+no-literal token with ``s_tok_tlast``, a poisoned token in version 0x0101, or
+the token that a FLUSH inserts) reaches the stream. A literal is known to be the last only when that token
 arrives, so a wait between the last literal and a later closing token or
 FLUSH counts as lost slots. The flush shifts, the clear and the wait for a
 chunk's first token do not.
@@ -456,6 +456,10 @@ resource, or states that the order is free.
    * - FLUSH and a token with ``s_tok_tlast`` of the same stream, accepted
        before the command reached the core
      - The chunk is already closed, so the FLUSH does nothing.
+   * - FLUSH and a poisoned token of the same stream (version 0x0101),
+       accepted before the command reached the core
+     - The poisoned token ends the chunk, so the FLUSH completes without
+       output, as behind a token with ``s_tok_tlast``.
    * - FLUSH and tokens of the same stream accepted after the command reached
        the core
      - The flushed chunk ends before them, and they open the next chunk. The
