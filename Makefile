@@ -120,10 +120,13 @@ REPAIR_INPUTS  := $(COMMON_INPUTS) $(STAMPS)/final.sha flow/back_end.mk flow/tcl
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 
 # Clock pin slew at TT above which a routed leaf net has its far sinks split
-# off (flow/tcl/clock_split.tcl): 10 ps under the 60 ps limit, since the kit
-# revision added 2.8 ps to the worst leaf in run R22 and the split leaf is
-# routed again.
-CLOCK_SLEW_GUARD := 50
+# off (flow/tcl/clock_split.tcl). The kit revision added 2.8 ps to the worst
+# leaf in run R22 and 2.3 ps in run R24, so a leaf under 55 ps stays under the
+# 60 ps limit on the revised kit. At 50 ps, run R24 split a leaf of 50.3 ps,
+# whose 18 far sinks, 25 um from the new buffer beside the leaf buffer, then
+# read 57.7 ps, and 60.1 ps on the revised kit. Every clock net must be under
+# the guard after the split, or the stage stops.
+CLOCK_SLEW_GUARD := 55
 
 repair: private DESIGN_CONFIG = flow/back_end.mk
 repair: final
@@ -138,6 +141,11 @@ repair: final
 	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUTPUT=$(REPAIR)/5_4_clock.odb SPEF_OUT=$(REPAIR)/5_4_clock.spef \
 	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) REPORTS=$(REPAIR_REPORTS)/clock_split \
 	    $(OPENROAD) flow/tcl/clock_split.tcl 2>&1 | tee $(REPAIR_REPORTS)/5_4_clock_split.log && \
+	  ODB=$(REPAIR)/5_4_clock.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(REPAIR)/5_4_clock.spef LIMIT=$(CLOCK_SLEW_GUARD) \
+	    OUT=$(REPAIR_REPORTS)/5_4_clock_slew_split.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+	    $(OPENROAD) scripts/clock_slew.tcl 2>&1 | tee $(REPAIR_REPORTS)/5_4_clock_slew_split.log && \
+	  { grep -q "over $(CLOCK_SLEW_GUARD) ps: 0 on 0 nets" $(REPAIR_REPORTS)/5_4_clock_slew_split.rpt || { \
+	    echo "repair: clock nets over $(CLOCK_SLEW_GUARD) ps at TT after the split"; exit 1; }; } && \
 	  ODB=$(REPAIR)/5_4_clock.odb SDC=$(RESULTS)/6_final.sdc SPEF=$(REPAIR)/5_4_clock.spef \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) REPORTS=$(REPAIR_REPORTS) OUTPUT=$(REPAIR)/6_1_fill.odb \
