@@ -385,6 +385,39 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 
      - 
+   * - R24
+     - 4a8d214
+     - 3
+     - spare cells in the base (38 clusters, 2.1%); frozen block SIGNOFF PASS; skew 72.2 ps SS, 44.0 ps FF; clock pin slew 57.7 ps at TT
+     - +22.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 33,875
+     - 56,713
+   * - R24
+     - 4a8d214
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF FAIL on clock pin slew at TT (60.1 ps, one pin of a split leaf)
+     - +7.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 33,875
+     - 56,713
+   * - R24
+     - 4a8d214
+     - 3
+     - the same run, LC-1 by metal-only ECO (24 spares, 48 nets, 0 cells changed); SIGNOFF FAIL on the same clock pin slew; equivalence and frozen base layers pass
+     - +7.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 33,875
+     - 56,713
    * - C01
      - 50f86ad
      - 3
