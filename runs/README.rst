@@ -418,6 +418,17 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 33,875
      - 56,713
+   * - R25
+     - b6d4d07
+     - 3
+     - slew guard 55 ps on R24's routed block, no leaf split; SIGNOFF PASS frozen (clock pin slew 50.3 ps at TT), ECO and LC-1 blocks (52.5 ps)
+     - +7.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 33,875
+     - 56,711
    * - C01
      - 50f86ad
      - 3

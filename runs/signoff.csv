@@ -1,49 +1,49 @@
 name,figure,value
 leine_rce,bench_lanes,3
 leine_rce,bench_mbps,2700
-leine_rce,cell_area_um2,8594.52
+leine_rce,cell_area_um2,8594.05
 leine_rce,core_area_um2,64564.4
 leine_rce,die_area_um2,67371.3
 leine_rce,excepted_endpoints,2652
 leine_rce,exceptions,10
-leine_rce,hold_slack_ns,0.003034
+leine_rce,hold_slack_ns,0.002697
 leine_rce,lane_mbps,900
 leine_rce,max_delays_ns,19.111
 leine_rce,period_ns,1.111
-leine_rce,power_mw,106.137
-leine_rce,setup_slack_ns,0.022936
+leine_rce,power_mw,106.126
+leine_rce,setup_slack_ns,0.022993
 leine_rce,synth_cells,54458
 leine_rce,timed_endpoints,46068
-leine_rce,wire_length_um,422961
+leine_rce,wire_length_um,422950
 leine_rce_eco,bench_lanes,3
 leine_rce_eco,bench_mbps,2700
-leine_rce_eco,cell_area_um2,8594.52
+leine_rce_eco,cell_area_um2,8594.05
 leine_rce_eco,core_area_um2,64564.4
 leine_rce_eco,die_area_um2,67371.3
 leine_rce_eco,excepted_endpoints,2652
 leine_rce_eco,exceptions,10
-leine_rce_eco,hold_slack_ns,0.00372
+leine_rce_eco,hold_slack_ns,0.003361
 leine_rce_eco,lane_mbps,900
 leine_rce_eco,max_delays_ns,19.111
 leine_rce_eco,period_ns,1.111
-leine_rce_eco,power_mw,106.286
-leine_rce_eco,setup_slack_ns,0.007897
+leine_rce_eco,power_mw,106.274
+leine_rce_eco,setup_slack_ns,0.007894
 leine_rce_eco,synth_cells,54458
 leine_rce_eco,timed_endpoints,46068
-leine_rce_eco,wire_length_um,422961
+leine_rce_eco,wire_length_um,422950
 leine_rce_meco,bench_lanes,3
 leine_rce_meco,bench_mbps,2700
-leine_rce_meco,cell_area_um2,8594.52
+leine_rce_meco,cell_area_um2,8594.05
 leine_rce_meco,core_area_um2,64564.4
 leine_rce_meco,die_area_um2,67371.3
 leine_rce_meco,excepted_endpoints,2652
 leine_rce_meco,exceptions,10
-leine_rce_meco,hold_slack_ns,0.003721
+leine_rce_meco,hold_slack_ns,0.003638
 leine_rce_meco,lane_mbps,900
 leine_rce_meco,max_delays_ns,19.111
 leine_rce_meco,period_ns,1.111
-leine_rce_meco,power_mw,106.286
+leine_rce_meco,power_mw,106.274
 leine_rce_meco,setup_slack_ns,0.007897
 leine_rce_meco,synth_cells,54066
 leine_rce_meco,timed_endpoints,46072
-leine_rce_meco,wire_length_um,423472
+leine_rce_meco,wire_length_um,423461
