@@ -154,6 +154,10 @@ switch $break {
     set db [ord::get_db]
     set count 0
     foreach inst [$block getInsts] {
+      # Spare cells are do-not-touch, and swapMaster stops on them
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set name [[$inst getMaster] getName]
       if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base] && [incr count] % 2 == 0} {
         set other [$db findMaster ${base}_ASAP7_75t_SL]
