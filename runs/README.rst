@@ -429,6 +429,39 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 33,875
      - 56,711
+   * - R26
+     - ff5ea09
+     - 3
+     - empty build folder, release 1.2 with spare cells; frozen block SIGNOFF PASS (lock 2 of 2); skew 65.1 ps SS, 43.9 ps FF; clock pin slew 50.3 ps at TT
+     - +23.0
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 33,875
+     - 56,711
+   * - R26
+     - ff5ea09
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF PASS with no change (the frozen block meets timing on the revised PDK); skew 65.7 ps SS, 45.3 ps FF
+     - +7.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 33,875
+     - 56,711
+   * - R26
+     - ff5ea09
+     - 3
+     - the same run, LC-1 block by metal-only ECO (24 spares, 48 nets with changed pins, 452 with changed wires, 0 cells changed) SIGNOFF PASS; equivalence to 0x0101 and frozen base layers pass
+     - +7.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 33,875
+     - 56,711
    * - C01
      - 50f86ad
      - 3
