@@ -312,6 +312,8 @@ BYTES_TOTAL    [31:0]     coded bytes of stream (address - 0x18) sent since
                           core reset, modulo 2^32
 =============  =========  ===================================================
 
+Bits that the table does not list read 0 and ignore writes.
+
 An ERROR bit written with 1 is cleared. An event in the same cycle as the
 clear of its bit sets the bit. A stream is inside a chunk, for STALLS, from
 its chunk's first coded bit until the token that ends the chunk (a literal or
@@ -377,9 +379,10 @@ reset. The core holds a reset notice, set by its reset, until the ring side
 has taken the marked first status word, so even a core reset shorter than a
 ``ring_clk`` cycle is seen. The ring side sees a core reset within 3
 ``ring_clk`` cycles of ``rst_n`` falling. The flag is set again by the first
-unmarked status word that follows. While the flag is clear, a request for a
-core-side register returns nack with done set and changes nothing. CONFIG
-never depends on the flag.
+unmarked status word that follows. After a core reset, core-side registers
+answer again within 64 ``ring_clk`` cycles of ``rst_n`` rising. While the flag
+is clear, a request for a core-side register returns nack with done set and
+changes nothing. CONFIG never depends on the flag.
 
 
 8. Resets
@@ -416,7 +419,8 @@ header. The synchronizer holds the node in reset up to the second ``ring_clk``
 edge that samples ``ring_rst_n`` high, so the idle cycle counts from the third
 edge on. A packet whose header arrives earlier is neither answered nor
 forwarded. CONFIG reads work from then on, and core-side registers answer
-nack until the first status word arrives, within 64 ``ring_clk`` cycles.
+nack until the first status word arrives, within 64 ``ring_clk`` cycles of
+the third edge that samples ``ring_rst_n`` high.
 
 A command handshake in flight at either reset returns to idle. A command that
 the core had already applied stays applied, and the first status word after
@@ -440,8 +444,8 @@ resource, or states that the order is free.
        open or while that clear runs. The counters are at 1024 at the next
        chunk either way, and CLEAR busy falls when that clear ends.
    * - CLEAR between chunks
-     - A clear starts at once, and the first bit of the next chunk waits for
-       it.
+     - A clear starts at once, also while an open chunk is being dropped, and
+       the first bit of the next chunk waits for it.
    * - CLEAR and FLUSH of one stream together
      - The order is free. Every chunk starts from cleared counters, so the
        coded bytes do not depend on it. Each busy bit falls on its own
@@ -527,12 +531,15 @@ done set and nack set was refused and changed nothing, and can be repeated. A
 request that comes back with done clear found no node.
 
 ``clk`` and ``ring_clk`` have no phase relation, and no constraint is needed
-between them outside the block. Both resets may be asserted at any time,
-alone or together, and must meet the pulse lengths of section 8. After
-``ring_rst_n`` rises, the host should keep ``ring_in_valid`` low for at least
-three ``ring_clk`` cycles, because earlier packets are dropped. A node in ring
-reset also cuts every packet that passes it, and such packets must be
-repeated.
+between them outside the block. ``ring_clk`` may stop between packets. It may
+also start after ``clk``, if a ring reset follows its start. Coding does not
+depend on it, and bounds in ``ring_clk`` cycles count its edges. ``clk`` may
+run slower than 1,111 ps. The bounds in ``ring_clk`` cycles of sections 7 to 9
+hold at 1,111 ps. Both resets may be asserted at any time, alone or together,
+and must meet the pulse lengths of section 8. After ``ring_rst_n`` rises, the
+host should keep ``ring_in_valid`` low for at least three ``ring_clk`` cycles,
+because earlier packets are dropped. A node in ring reset also cuts every
+packet that passes it, and such packets must be repeated.
 
 A core reset ends the beats of every open chunk without an ``m_byt_tlast``
 beat. The receiver of ``m_byt_*`` must drop a stream's partial chunk when it

@@ -229,8 +229,9 @@ per literal per stream, or 3 bytes per cycle for the block.
 
 The packer counts the bytes of every beat that is sent. It also counts, per
 stream, the chunk ends that the intake has issued and that have not yet left
-as a tlast beat. A FLUSH stays busy until every chunk end ahead of it,
-including its own, has been sent.
+as a tlast beat. A FLUSH that ends a chunk stays busy until every chunk end
+ahead of it, including its own, has been sent. A FLUSH with nothing to flush
+does not wait for earlier chunk ends.
 
 3.6 Token FIFO depth
 --------------------
@@ -239,7 +240,10 @@ When all streams code under full input and one stream ends a chunk, its full
 FIFO blocks the in-order intake. The other streams then code from their FIFOs
 through the clear, the flush, the restart and the credit loop of that stream,
 which take about 280 cycles together. A FIFO of 24 tokens holds 384 cycles of
-work at 16 cycles per literal, so the other streams lose no slot.
+work at 16 cycles per literal, so the other streams lose no slot at a chunk
+end that finds their FIFOs full. Input that interleaves the streams evenly
+cannot refill them afterwards, so repeated chunk ends of one stream slow
+every stream to that stream's own average rate.
 
 
 4. Memories
@@ -851,7 +855,8 @@ STALLS register. The workload run of the testbench prints ``FIGURE mbps N`` and
 
 A chunk end costs its stream about 280 cycles (flush, clear, restart and
 credit loop). This cost is reported apart from the throughput figure. It
-costs the other streams nothing, as long as their token FIFOs stay fed.
+costs the other streams nothing only while their FIFOs hold the work (section
+3.6).
 
 
 12. Kit revision readiness
