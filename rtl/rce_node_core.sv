@@ -121,9 +121,6 @@ module rce_node_core
   // Core registers
   // --------------------------------------------------------------------------
 
-  // A requested clear shows busy from the apply until the lane's own busy
-  // flag has risen, which happens one cycle after clear_request.
-  logic [MAX_STREAMS-1:0] clear_hold;
   logic [MAX_STREAMS-1:0] overflow_seen;
   logic [MAX_STREAMS-1:0] stall_seen;
   logic [16:0]            error;
@@ -142,13 +139,11 @@ module rce_node_core
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      clear_hold    <= '0;
       overflow_seen <= '0;
       stall_seen    <= '0;
       error         <= ERROR_RESET;
       stalls        <= '0;
     end else begin
-      clear_hold    <= (clear_hold & ~clear_busy) | (command_take ? command_clear & PRESENT : '0);
       overflow_seen <= overflow & PRESENT;
       stall_seen    <= stall & PRESENT;
       error         <= (error & ~error_clear) | {1'b0, overflow_seen, drop_event};
@@ -184,12 +179,15 @@ module rce_node_core
     end
   end
 
+  // The lane's busy flag rises one cycle after clear_request, and never
+  // when the request lands in the last cycle of a running clear, because
+  // that clear satisfies it. clear_request alone covers the cycle between.
   always_ff @(posedge clk) begin
     if (!rst && status_idle) begin
       word_marker        <= reset_notice;
       word_count         <= applied_count;
       word_enable        <= enable;
-      word_clear_busy    <= clear_hold | (clear_busy & PRESENT);
+      word_clear_busy    <= clear_request | (clear_busy & PRESENT);
       word_flush_busy    <= flush_apply | flush_pending | flush_waiting;
       word_error         <= error;
       word_open          <= chunk_open;
