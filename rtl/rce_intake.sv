@@ -62,8 +62,11 @@ module rce_intake
 
   assign unused_tdata = ^s_tok_tdata[63:TOKEN_BITS];
 
-  assign s_tok_tready = ready;
-  assign push         = s_tok_tvalid & ready;
+  // The synchronized reset acts at the edge after it rises, and ready could
+  // only fall there too, so the port is gated with it to take no token at
+  // that edge.
+  assign s_tok_tready = ready & ~rst;
+  assign push         = s_tok_tvalid & s_tok_tready;
 
   always_comb begin
     incoming.valid       = push;

@@ -118,7 +118,7 @@ module rce_packer
   logic [15:0] keep_next;
   logic        send;
 
-  assign send = out_beat.valid & m_byt_tready;
+  assign send = m_byt_tvalid & m_byt_tready;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -144,7 +144,9 @@ module rce_packer
     end
   end
 
-  assign m_byt_tvalid = out_beat.valid;
+  // Gated like s_tok_tready, so that no beat leaves at the edge at which the
+  // reset empties the beat register.
+  assign m_byt_tvalid = out_beat.valid & ~rst;
   assign m_byt_tdata  = out_beat.data;
   assign m_byt_tdest  = out_beat.dest;
   assign m_byt_tlast  = out_beat.last;

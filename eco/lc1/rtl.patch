@@ -2,8 +2,8 @@
 # rtl.patch : version 0x0101 intake on the frozen RTL
 # ============================================================================
 diff -u a/rtl/rce_intake.sv b/rtl/rce_intake.sv
---- a/rtl/rce_intake.sv	2026-12-23 17:16:37.508004300 +0000
-+++ b/rtl/rce_intake.sv	2026-12-23 17:16:42.471451912 +0000
+--- a/rtl/rce_intake.sv	2026-12-24 20:02:26.761860659 +0000
++++ b/rtl/rce_intake.sv	2026-12-24 20:02:26.766222724 +0000
 @@ -38,7 +38,10 @@
    localparam logic [4:0]             CREDITS   = 5'(FIFO_DEPTH);
    localparam logic [TOKEN_BITS-1:0]  END_TOKEN = TOKEN_BITS'(1) << TOK_NO_LIT;
@@ -22,9 +22,9 @@ diff -u a/rtl/rce_intake.sv b/rtl/rce_intake.sv
 -  assign unused_tdata = ^s_tok_tdata[63:TOKEN_BITS];
 +  assign unused_tdata = ^s_tok_tdata[62:TOKEN_BITS];
  
-   assign s_tok_tready = ready;
-   assign push         = s_tok_tvalid & ready;
-@@ -70,6 +73,7 @@
+   // The synchronized reset acts at the edge after it rises, and ready could
+   // only fall there too, so the port is gated with it to take no token at
+@@ -73,6 +76,7 @@
      incoming.flush_after = 1'b0;
      incoming.dest        = s_tok_tdest;
      incoming.last        = s_tok_tlast;
@@ -32,7 +32,7 @@ diff -u a/rtl/rce_intake.sv b/rtl/rce_intake.sv
      incoming.data        = s_tok_tdata[TOKEN_BITS-1:0];
    end
  
-@@ -144,12 +148,23 @@
+@@ -147,12 +151,23 @@
    logic head_coded;
    logic head_done;
    logic head_emit;
@@ -57,7 +57,7 @@ diff -u a/rtl/rce_intake.sv b/rtl/rce_intake.sv
    assign head_coded = head_keep & ~head_skip;
    assign head_done  = head.valid & ~flush_now[head.dest] &
                        (~head_coded | (has_credit[head.dest] & ~flush_emit));
-@@ -220,7 +235,7 @@
+@@ -223,7 +238,7 @@
          credit[s]    <= PRESENT[s] ? CREDITS : 5'd0;
        end else begin
          if (head_here[s]) begin
@@ -66,7 +66,7 @@ diff -u a/rtl/rce_intake.sv b/rtl/rce_intake.sv
          end else if (flush_here[s] && flush_codes) begin
            open[s] <= 1'b0;
          end
-@@ -242,8 +257,8 @@
+@@ -245,8 +260,8 @@
  
    always_ff @(posedge clk) begin
      send_slot <= emit_stream[0];
@@ -77,7 +77,7 @@ diff -u a/rtl/rce_intake.sv b/rtl/rce_intake.sv
      tok_slot  <= send_slot;
      tok_data  <= send_data;
      tok_last  <= send_last;
-@@ -257,9 +272,9 @@
+@@ -260,9 +275,9 @@
      end else begin
        send_valid <= emit ? LANES'(1) << emit_stream[2:1] : '0;
        tok_valid  <= send_valid;
@@ -89,9 +89,10 @@ diff -u a/rtl/rce_intake.sv b/rtl/rce_intake.sv
      end
    end
  
+Only in b/rtl: rce_intake.sv.orig
 diff -u a/rtl/rce_pkg.sv b/rtl/rce_pkg.sv
---- a/rtl/rce_pkg.sv	2026-12-23 17:16:37.508111771 +0000
-+++ b/rtl/rce_pkg.sv	2026-12-23 17:16:42.471187826 +0000
+--- a/rtl/rce_pkg.sv	2026-12-24 20:02:26.762072972 +0000
++++ b/rtl/rce_pkg.sv	2026-12-24 20:02:26.766274698 +0000
 @@ -18,6 +18,6 @@
    localparam int TOK_NO_LIT   = 20;
  
