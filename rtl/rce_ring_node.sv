@@ -319,24 +319,33 @@ module rce_ring_node
   logic pending_valid;
   logic count_locked;
   logic status_take;
+  logic word_stale;
   logic word_current;
   logic take_commands;
 
   assign status_take   = status_request_sync & ~status_acknowledge;
-  assign word_current  = status_take & ~word_marker;
+  assign word_current  = status_take & ~word_marker & ~word_stale;
   assign take_commands = word_current & ~pending_valid &
                          (~count_locked | (word_count == sent_count));
 
   // The echo of a reset notice rises only while the status handshake is
   // idle, so once the core sees it no request from before the reset can
   // still be taken.
+  //
+  // The first word taken after a ring reset is acknowledged and dropped. The
+  // core may have sampled it before it applied a command that was in flight
+  // at the reset, and the next word is sampled only after this handshake.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       status_acknowledge <= 1'b0;
       notice_echo        <= 1'b0;
       shadow_valid       <= 1'b0;
+      word_stale         <= 1'b1;
     end else begin
       status_acknowledge <= status_request_sync;
+      if (status_take) begin
+        word_stale <= 1'b0;
+      end
       if (!notice_sync) begin
         notice_echo <= 1'b0;
       end else if (!status_request_sync && !status_acknowledge) begin
