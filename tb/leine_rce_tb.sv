@@ -40,6 +40,11 @@ module leine_rce_tb;
   localparam int          LONG_CHUNK_BYTES = 65536;
   localparam int          LONG_DRAIN       = 1_600_000;
 
+  localparam int          CLEAR_LITERALS      = 4;
+  localparam int          CLEAR_TRIALS        = 121;
+  localparam real         CLEAR_OFFSET_FIRST  = 280.0;
+  localparam real         CLEAR_STEP          = 0.5;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -310,6 +315,7 @@ module leine_rce_tb;
   longint       last_chunk_bytes [8];
   int           chunks_seen      [8];
   longint       tlast_cycle      [8][$];
+  realtime      tlast_time       [8];
   int unsigned  seen_hash        [8];
   int unsigned  seen_chunk_hash  [8][$];
   bit           keep_history;
@@ -405,6 +411,7 @@ module leine_rce_tb;
       chunk_bytes[stream] = 0;
       chunks_seen[stream]++;
       tlast_cycle[stream].push_back(cycle);
+      tlast_time[stream] = $realtime;
       seen_chunk_hash[stream].push_back(seen_hash[stream]);
       seen_hash[stream] = 32'h811C_9DC5;
     end
@@ -2911,6 +2918,183 @@ module leine_rce_tb;
     endtask
 
     // ========================================================================
+    // Chunk-end clear run
+    // ========================================================================
+    // A CLEAR that meets a chunk-end clear is served by it, and busy falls
+    // when that clear ends (LEINE-RCE Interface, section 9). A trial takes
+    // the chunk's tlast token `offset` clk periods before the ring edge that
+    // samples byte 5 of the CLEAR write. That edge is picked from five in a
+    // row, whose phases against clk lie a fifth of a period apart, so the
+    // offset lands within a tenth of a period of the one asked for.
+    //
+    // Busy must read 0 by 256 clk cycles after the later of the write and the
+    // chunk's tlast beat, plus SHADOW_LAG ring cycles. The chunk-end clear
+    // starts before the tlast beat leaves, and a clear of the write's own
+    // starts when the command is applied, within the 8 cycles that SHADOW_LAG
+    // adds to the 64 of the status refresh.
+    task clear_trial(input int trial, input int stream, input logic [31:0] words [$], input real offset,
+                     output real achieved, output realtime fall_delay, output bit stuck);
+      logic [31:0] value;
+      realtime     ring_edge;
+      realtime     clk_edge;
+      realtime     write_time;
+      realtime     tlast_taken;
+      realtime     deadline;
+      realtime     sample_time;
+      real         edges;
+      real         miss;
+      real         best_miss;
+      int          first;
+      int          best_edge;
+      int          chunks_before;
+      int          id;
+
+      stuck = 1'b0;
+      fall_delay = 0.0;
+
+      // Schedule
+      @(posedge ring_clk);
+      ring_edge = $realtime;
+      @(posedge clk);
+      clk_edge = $realtime;
+      first = int'($ceil((offset + words.size() + 4) * period_ns / RING_PERIOD_NS)) + 8;
+      best_miss = 1.0;
+      best_edge = 0;
+      write_time = 0.0;
+      for (int candidate = first; candidate < first + 5; candidate++) begin
+        edges = (ring_edge + candidate * RING_PERIOD_NS - offset * period_ns - clk_edge) / period_ns;
+        miss = edges - $floor(edges + 0.5);
+        miss = (miss < 0.0) ? -miss : miss;
+        if (miss < best_miss) begin
+          best_miss = miss;
+          best_edge = int'($floor(edges + 0.5));
+          write_time = ring_edge + candidate * RING_PERIOD_NS;
+        end
+      end
+      tlast_taken = clk_edge + best_edge * period_ns;
+      achieved = (write_time - tlast_taken) / period_ns;
+
+      // Chunk taken back to back, ending on the tlast token at its edge
+      while ($realtime < tlast_taken - words.size() * period_ns - 0.0005) begin
+        @(posedge clk);
+      end
+      chunks_before = chunks_seen[stream];
+      foreach (words[index]) begin
+        plan_token(words[index]);
+      end
+      while ($realtime < tlast_taken - 0.0005) begin
+        @(posedge clk);
+      end
+      if (!tok_pending || tok_q.size() != 1) begin
+        check_fail($sformatf("clear_chunk_end trial %0d: tlast token not taken at its planned clk edge", trial));
+      end
+
+      // CLEAR write
+      while ($realtime < write_time - 6 * RING_PERIOD_NS - 0.0005) begin
+        @(posedge ring_clk);
+      end
+      if (ring_q.size() != 0) begin
+        fatal("clear_chunk_end: ring not idle ahead of the CLEAR write");
+      end
+      id = ring_enqueue(8'h10, {1'b0, REG_CLEAR}, 32'h1 << stream);
+      ring_wait(id);
+      if (pkt_header_time[id % PACKETS] < write_time - 5.5 * RING_PERIOD_NS - 0.001
+          || pkt_header_time[id % PACKETS] > write_time - 5.5 * RING_PERIOD_NS + 0.001) begin
+        fatal($sformatf("clear_chunk_end trial %0d: CLEAR write not on its planned ring edge", trial));
+      end
+      if (pkt_nack[id % PACKETS]) begin
+        check_fail($sformatf("clear_chunk_end trial %0d: CLEAR write answered nack", trial));
+      end
+
+      // Busy polled up to the bound
+      forever begin
+        id = ring_enqueue(8'h00, {1'b0, REG_CLEAR}, main_random());
+        ring_wait(id);
+        value = packet_data(id);
+        sample_time = pkt_addr_time[id % PACKETS] - RING_PERIOD_NS / 2.0;
+        if (!pkt_nack[id % PACKETS] && !value[stream]) begin
+          fall_delay = sample_time - write_time;
+          return;
+        end
+        if (chunks_seen[stream] > chunks_before) begin
+          deadline = (tlast_time[stream] > write_time) ? tlast_time[stream] : write_time;
+          deadline += 256 * period_ns + SHADOW_LAG * RING_PERIOD_NS;
+          if (sample_time > deadline) begin
+            check_fail($sformatf("clear_chunk_end trial %0d: CLEAR reads %08h (nack %0b) %0.1f ns after the write, %0.1f ns past the bound; write %0.2f clk cycles after the tlast token",
+                                 trial, value, pkt_nack[id % PACKETS], sample_time - write_time,
+                                 sample_time - deadline, achieved));
+            stuck = 1'b1;
+            return;
+          end
+        end else if (sample_time > write_time + 4000 * period_ns) begin
+          check_fail($sformatf("clear_chunk_end trial %0d: the chunk's tlast beat never came out", trial));
+          stuck = 1'b1;
+          return;
+        end
+      end
+    endtask
+
+    task test_clear_chunk_end();
+      logic [31:0] words [$];
+      realtime     fall_delay;
+      real         offset;
+      real         achieved;
+      real         lowest;
+      real         highest;
+      int          stream;
+      int          trials;
+      int          served;
+      int          own;
+      bit          stuck;
+
+      stream = 1;
+      wait_shadow_valid();
+      gen_chunk(stream, CLEAR_LITERALS, 0, 0);
+      words = gen_q[stream];
+      gen_q[stream].delete();
+
+      // Four literals at 16 cycles each and the 256 of the clear end it about
+      // 320 cycles after the tlast token is taken, and the command lands one
+      // or two ring cycles after byte 5. The sweep runs from 280 to 340
+      // cycles in half-cycle steps.
+      served = 0;
+      own = 0;
+      trials = 0;
+      lowest = 1.0e9;
+      highest = -1.0e9;
+      for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+        offset = CLEAR_OFFSET_FIRST + trial * CLEAR_STEP;
+        clear_trial(trial, stream, words, offset, achieved, fall_delay, stuck);
+        trials++;
+        lowest = (achieved < lowest) ? achieved : lowest;
+        highest = (achieved > highest) ? achieved : highest;
+        if (stuck) begin
+          break;
+        end
+        if (fall_delay < 256 * period_ns) begin
+          served++;
+        end else begin
+          own++;
+        end
+      end
+      $display("clear_chunk_end: %0d trials, write %0.2f to %0.2f clk cycles after the tlast token",
+               trials, lowest, highest);
+      $display("clear_chunk_end: %0d served by the chunk-end clear, %0d by a clear of their own", served, own);
+
+      // Busy that falls within 256 cycles of the write was served by the
+      // chunk-end clear, so both kinds show that the sweep crossed its end
+      if (!stuck && (served == 0 || own == 0)) begin
+        check_fail("clear_chunk_end: the sweep did not cross the end of the chunk-end clear");
+      end
+
+      // Next chunk from cleared counters
+      gen_chunk(stream, 30, 1);
+      plan_generated();
+      wait_drained();
+      expect_error_clean("ERROR after the chunk-end clears");
+    endtask
+
+    // ========================================================================
     // Long chunk run
     // ========================================================================
     // One chunk of more than 2^16 coded bytes on every stream sets bit 16 of
@@ -2981,6 +3165,7 @@ module leine_rce_tb;
       accepted_tokens[stream] = 0;
       chunks_seen[stream] = 0;
       tlast_cycle[stream].delete();
+      tlast_time[stream] = 0.0;
       gen_q[stream].delete();
     end
     streams_present = STREAMS;
@@ -3050,19 +3235,20 @@ module leine_rce_tb;
     runs.ring_cycles(4);
 
     case (test_name)
-      "workload":        runs.test_workload();
-      "back_to_back":    runs.test_back_to_back();
-      "all_streams_end": runs.test_all_streams_end();
-      "ring":            runs.test_ring();
-      "core_reset":      runs.test_core_reset();
-      "ring_reset":      runs.test_ring_reset();
-      "enable":          runs.test_enable();
-      "backpressure":    runs.test_backpressure();
-      "flush":           runs.test_flush();
-      "carry_repeat":    runs.test_carry_repeat();
-      "short_mixed":     runs.test_short_mixed();
-      "long_chunk":      runs.test_long_chunk();
-      default:           fatal($sformatf("unknown run %s", test_name));
+      "workload":           runs.test_workload();
+      "back_to_back":       runs.test_back_to_back();
+      "all_streams_end":    runs.test_all_streams_end();
+      "ring":               runs.test_ring();
+      "core_reset":         runs.test_core_reset();
+      "ring_reset":         runs.test_ring_reset();
+      "enable":             runs.test_enable();
+      "backpressure":       runs.test_backpressure();
+      "flush":              runs.test_flush();
+      "carry_repeat":       runs.test_carry_repeat();
+      "short_mixed":        runs.test_short_mixed();
+      "long_chunk":         runs.test_long_chunk();
+      "clear_chunk_end":    runs.test_clear_chunk_end();
+      default:              fatal($sformatf("unknown run %s", test_name));
     endcase
 
     // Nothing may follow the last planned byte, and the block is the version
