@@ -44,6 +44,7 @@ module leine_rce_tb;
   localparam int          CLEAR_TRIALS        = 121;
   localparam real         CLEAR_OFFSET_FIRST  = 280.0;
   localparam real         CLEAR_STEP          = 0.5;
+  localparam int          RESET_TRIALS        = 10;
 
   // ==========================================================================
   // Design under test
@@ -503,6 +504,34 @@ module leine_rce_tb;
     prev_beat_keep  = m_byt_tkeep;
     prev_beat_dest  = m_byt_tdest;
     prev_beat_last  = m_byt_tlast;
+  end
+
+  // ==========================================================================
+  // Core reset edge monitor
+  // ==========================================================================
+  // Counts the clk edges that sample rst_n low and keeps, for each, whether a
+  // token was taken and whether m_byt_tvalid was high. Both come from the
+  // values set at the falling edge before, so no edge races the design.
+  localparam int EDGES_KEPT = 16;
+
+  int           low_edges;
+  bit           taken_before_fall;
+  bit           sent_before_fall;
+  bit           low_edge_taken [EDGES_KEPT];
+  bit           low_edge_beat  [EDGES_KEPT];
+
+  always @(posedge clk) begin : reset_edges
+    if (rst_n) begin
+      low_edges = 0;
+      taken_before_fall = tok_pending;
+      sent_before_fall = prev_beat_valid && prev_beat_ready;
+    end else begin
+      low_edges++;
+      if (low_edges < EDGES_KEPT) begin
+        low_edge_taken[low_edges] = tok_pending;
+        low_edge_beat[low_edges] = prev_beat_valid;
+      end
+    end
   end
 
   // ==========================================================================
@@ -3095,6 +3124,126 @@ module leine_rce_tb;
     endtask
 
     // ========================================================================
+    // Core reset intake run
+    // ========================================================================
+    // rst_n falls `phase` of a clk period after an edge that takes a token,
+    // and rises at the falling edge after the `hold`-th edge that samples it
+    // low. Tokens stay offered throughout. Those taken at the first two low
+    // edges belong to aborted chunks, and from the third on neither a token
+    // nor a beat may pass (LEINE-RCE Interface, section 8). The tokens still
+    // offered at the release are planned again as new chunks. Even trials
+    // reset early in the traffic, while the token FIFOs have room. Odd ones
+    // hold the output first, so that lines queue up, and reset after an edge
+    // that also sends a beat, which puts the next beat of the packer's
+    // three-cycle pace on the third low edge.
+    task reset_intake_trial(input int trial, input real phase, input int hold, output bit took, output bit sent);
+      logic [31:0] words [$];
+      longint      start;
+
+      for (int stream = 0; stream < streams_present; stream++) begin
+        for (int number = 0; number < 4; number++) begin
+          gen_chunk(stream, main_range(6, 30), main_range(0, 4));
+        end
+      end
+      plan_generated(1'b1);
+      start = tokens_accepted + main_range(20, 60);
+      while (tokens_accepted < start) begin
+        @(posedge clk);
+      end
+
+      // Fall
+      foreach (low_edge_taken[index]) begin
+        low_edge_taken[index] = 1'b0;
+        low_edge_beat[index] = 1'b0;
+      end
+      if (trial % 2 == 1) begin
+        stall_percent = 100;
+        core_cycles(400);
+        stall_percent = 0;
+      end
+      start = cycle;
+      do begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          fatal("core_reset_intake: traffic stopped before the reset");
+        end
+      end while (!tok_pending || (trial % 2 == 1 && !(prev_beat_valid && prev_beat_ready)));
+      #(phase * period_ns);
+      rst_n_want = 1'b0;
+      rst_n = 1'b0;
+      core_fall_cycle = cycle;
+      core_reset_taken = 1'b0;
+      took = taken_before_fall;
+      sent = sent_before_fall;
+      repeat (2) @(posedge clk);
+      core_reset_acted();
+      repeat (hold - 2) @(posedge clk);
+      rst_n_want = 1'b1;
+      @(posedge clk);
+      if (!rst_n) begin
+        fatal("core_reset_intake: rst_n did not rise");
+      end
+
+      // Offered tokens planned again
+      words = tok_q;
+      tok_q.delete();
+      plan_restart();
+      for (int stream = 0; stream < 8; stream++) begin
+        planned_tokens[stream] = accepted_tokens[stream];
+      end
+      foreach (words[index]) begin
+        plan_token(words[index]);
+      end
+
+      // Edges of the reset
+      if (!took) begin
+        check_fail($sformatf("core_reset_intake trial %0d: no token taken at the edge before rst_n fell", trial));
+      end
+      for (int edge_number = 3; edge_number <= hold; edge_number++) begin
+        if (low_edge_taken[edge_number]) begin
+          check_fail($sformatf("core_reset_intake trial %0d (fall %0.2f period after an edge, %0d low edges): token taken at low edge %0d",
+                               trial, phase, hold, edge_number));
+        end
+        if (low_edge_beat[edge_number]) begin
+          check_fail($sformatf("core_reset_intake trial %0d (fall %0.2f period after an edge, %0d low edges): m_byt_tvalid high at low edge %0d",
+                               trial, phase, hold, edge_number));
+        end
+      end
+      wait_drained();
+    endtask
+
+    task test_core_reset_intake();
+      real phases [6];
+      int  taken;
+      int  sent;
+      int  room;
+      bit  took;
+      bit  beat;
+
+      phases = '{0.1, 0.3, 0.45, 0.6, 0.75, 0.9};
+      taken = 0;
+      sent = 0;
+      room = 0;
+      for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+        reset_intake_trial(trial, phases[trial % 6], 4 + trial % 5, took, beat);
+        taken += int'(took);
+        sent += int'(beat);
+        room += int'(low_edge_taken[2]);
+      end
+      $display("core_reset_intake: %0d resets, after an edge that took a token in %0d and sent a beat in %0d",
+               RESET_TRIALS, taken, sent);
+      $display("core_reset_intake: a token taken at the second low edge in %0d", room);
+
+      // Tokens still taken at the second low edge show that the intake had
+      // room up to the edge before the reset acts
+      if (room == 0) begin
+        check_fail("core_reset_intake: no reset found the intake taking tokens at its second low edge");
+      end
+      wait_shadow_valid();
+      expect_error_clean("ERROR after the core resets");
+    endtask
+
+    // ========================================================================
     // Long chunk run
     // ========================================================================
     // One chunk of more than 2^16 coded bytes on every stream sets bit 16 of
@@ -3183,6 +3332,9 @@ module leine_rce_tb;
     ring_rise_rcycle = 0;
     tok_hold = 1'b0;
     tok_pending = 1'b0;
+    low_edges = 0;
+    taken_before_fall = 1'b0;
+    sent_before_fall = 1'b0;
     gap_percent = 0;
     stall_percent = 0;
     tokens_accepted = 0;
@@ -3248,6 +3400,7 @@ module leine_rce_tb;
       "short_mixed":        runs.test_short_mixed();
       "long_chunk":         runs.test_long_chunk();
       "clear_chunk_end":    runs.test_clear_chunk_end();
+      "core_reset_intake":  runs.test_core_reset_intake();
       default:              fatal($sformatf("unknown run %s", test_name));
     endcase
 
