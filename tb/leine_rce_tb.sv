@@ -45,6 +45,10 @@ module leine_rce_tb;
   localparam real         CLEAR_OFFSET_FIRST  = 280.0;
   localparam real         CLEAR_STEP          = 0.5;
   localparam int          RESET_TRIALS        = 10;
+  localparam int          RING_RESET_TRIALS   = 40;
+  localparam real         RING_RESET_FIRST_NS = -15.5;
+  localparam real         RING_RESET_STEP_NS  = 1.0;
+  localparam int          RING_RESET_READS    = 16;
 
   // ==========================================================================
   // Design under test
@@ -3244,6 +3248,233 @@ module leine_rce_tb;
     endtask
 
     // ========================================================================
+    // Ring reset command run
+    // ========================================================================
+    // A write whose ring_rst_n falls `offset` ns after the ring edge that
+    // samples its byte 5 (before it when negative). The rest of the packet
+    // goes on into the reset, which is held for five ring cycles, and the
+    // ring then idles for RING_RELEASE_DROP + 1. A random idle spell ahead
+    // of the write moves it against the status words, which otherwise keep
+    // the phase of the poll that ends the previous trial.
+    task write_across_ring_reset(logic [6:0] address, logic [31:0] value, real offset);
+      int id;
+
+      @(posedge ring_clk);
+      while (ring_q.size() != 0) begin
+        @(posedge ring_clk);
+      end
+      ring_cycles(main_range(0, 7));
+      id = ring_enqueue(8'h10, {1'b0, address}, value);
+      #(6 * RING_PERIOD_NS + offset);
+      ring_rst_want = 1'b0;
+      ring_rst_n = 1'b0;
+      ring_fall_rcycle = rcycle;
+      ring_cycles(5);
+      ring_rst_want = 1'b1;
+      ring_cycles(RING_RELEASE_DROP + 1);
+    endtask
+
+    // Back-to-back reads after a ring reset. Every answered read must return
+    // the same value. The last one is returned, so that a failed trial
+    // leaves the plan on the settled state.
+    task read_after_ring_reset(input string what, input logic [6:0] address, input logic [31:0] mask,
+                               output logic [31:0] value, output bit answered);
+      int          ids [RING_RESET_READS];
+      int          nacks;
+      int          first;
+      bit          differed;
+      logic [31:0] first_value;
+      logic [31:0] read_value;
+
+      foreach (ids[index]) begin
+        ids[index] = ring_enqueue(8'h00, {1'b0, address}, main_random());
+      end
+      ring_wait(ids[RING_RESET_READS - 1]);
+
+      nacks = 0;
+      first = 0;
+      answered = 1'b0;
+      differed = 1'b0;
+      first_value = 32'h0;
+      value = 32'h0;
+      foreach (ids[index]) begin
+        read_value = packet_data(ids[index]) & mask;
+        if (pkt_dropped[ids[index] % PACKETS]) begin
+          check_fail($sformatf("%s: read %0d after the ring reset lost", what, index));
+        end else if (pkt_nack[ids[index] % PACKETS]) begin
+          if (answered) begin
+            check_fail($sformatf("%s: read %0d nacked after an answered read", what, index));
+          end
+          nacks++;
+        end else begin
+          if (!answered) begin
+            first = index;
+            first_value = read_value;
+          end else if (read_value !== first_value && !differed) begin
+            check_fail($sformatf("%s: read %0d returns %08h, read %0d returned %08h, with no write between",
+                                 what, index, read_value, first, first_value));
+            differed = 1'b1;
+          end
+          answered = 1'b1;
+          value = read_value;
+        end
+      end
+      if (!answered) begin
+        check_fail($sformatf("%s: no read answered in %0d ring cycles after the ring reset", what,
+                             7 * RING_RESET_READS));
+      end
+    endtask
+
+    // ENABLE 0x1E, then a write of 0x1A across the reset. A command in flight
+    // at a ring reset is applied or lost, and the first status word shows
+    // which (LEINE-RCE Interface, section 9). Stream 2 tells the two values
+    // apart, so its next chunk must be coded or dropped as ENABLE reads.
+    task enable_across_ring_reset(int trial, real offset, output bit applied);
+      logic [31:0] value;
+      logic [31:0] status;
+      longint      start;
+      int          errors;
+      bit          answered;
+      string       what;
+
+      errors = error_count;
+      what = $sformatf("ring_reset_command ENABLE trial %0d (reset %0.1f ns from byte 5)", trial, offset);
+      write_ok(REG_ENABLE, 32'h1E);
+      poll_register(REG_STATUS, 32'hFF00_0000, 32'h1E00_0000, "ENABLE 1E not applied", status);
+      write_across_ring_reset(REG_ENABLE, 32'h1A, offset);
+      read_after_ring_reset(what, REG_ENABLE, 32'hFFFF_FFFF, value, answered);
+      applied = answered && value === 32'h1A;
+      if (answered && value !== 32'h1A && value !== 32'h1E) begin
+        check_fail($sformatf("%s: ENABLE reads %08h", what, value));
+      end
+
+      // Coding must follow the value read
+      for (int stream = 0; stream < 8; stream++) begin
+        plan_enable[stream] = value[stream];
+      end
+      gen_chunk(2, 6, 0);
+      plan_generated();
+      wait_stream_taken(2);
+      start = cycle;
+      while (expect_q[2].size() != 0 && cycle - start < 3000) begin
+        @(posedge clk);
+      end
+      if (expect_q[2].size() != 0) begin
+        check_fail($sformatf("%s: ENABLE reads %08h, but stream 2 did not code its chunk", what, value));
+        expect_q[2].delete();
+      end
+      core_cycles(400);
+      if (error_count != errors) begin
+        $display("%s: ENABLE reads %08h (%0d errors above)", what, value, error_count - errors);
+      end
+
+      write_ok(REG_ERROR, 32'hFF);
+      clear_flagged();
+    endtask
+
+    // FLUSH of stream 4, whose chunk is open and whose beats are held. An
+    // applied FLUSH stays busy until the output is released, and a lost one
+    // leaves the chunk open.
+    task flush_across_ring_reset(int trial, real offset, output bit applied);
+      logic [31:0] value;
+      longint      start;
+      int          errors;
+      int          chunks_before;
+      bit          answered;
+      string       what;
+
+      errors = error_count;
+      what = $sformatf("ring_reset_command FLUSH trial %0d (reset %0.1f ns from byte 5)", trial, offset);
+      stall_percent = 100;
+      gen_chunk(4, 8, 0);
+      void'(gen_q[4].pop_back());
+      plan_generated();
+      wait_stream_taken(4);
+      chunks_before = chunks_seen[4];
+      write_across_ring_reset(REG_FLUSH, 32'h10, offset);
+      read_after_ring_reset(what, REG_FLUSH, 32'h10, value, answered);
+      applied = answered && value[4];
+
+      // The chunk ends on release exactly when FLUSH read busy
+      if (applied) begin
+        model_flush(4);
+      end
+      stall_percent = 0;
+      start = cycle;
+      while (chunks_seen[4] == chunks_before && cycle - start < 1000) begin
+        @(posedge clk);
+      end
+      if (applied && chunks_seen[4] == chunks_before) begin
+        check_fail($sformatf("%s: FLUSH reads busy, but the chunk did not end", what));
+      end
+      if (!applied && chunks_seen[4] != chunks_before) begin
+        check_fail($sformatf("%s: FLUSH reads idle, but the chunk ended", what));
+      end
+      if (applied) begin
+        poll_register(REG_FLUSH, 32'h10, 32'h0, $sformatf("%s: FLUSH busy never fell", what), value);
+      end else begin
+        plan_token({7'd0, 3'd4, 1'b1, 1'b1, 20'd0});
+      end
+      wait_stream_out(4);
+      if (error_count != errors) begin
+        $display("%s: FLUSH reads %0b (%0d errors above)", what, applied, error_count - errors);
+      end
+    endtask
+
+    task test_ring_reset_command();
+      logic [31:0] value;
+      real         offset;
+      int          applied_count [2];
+      int          failed_count [2];
+      int          errors;
+      bit          applied;
+
+      wait_shadow_valid();
+      applied_count = '{0, 0};
+      failed_count = '{0, 0};
+
+      // ENABLE write across the reset
+      for (int trial = 0; trial < RING_RESET_TRIALS; trial++) begin
+        offset = RING_RESET_FIRST_NS + trial * RING_RESET_STEP_NS;
+        errors = error_count;
+        enable_across_ring_reset(trial, offset, applied);
+        applied_count[0] += int'(applied);
+        failed_count[0] += int'(error_count != errors);
+      end
+      write_ok(REG_ENABLE, {24'd0, PRESENT_MASK});
+      poll_register(REG_STATUS, 32'hFF00_0000, {PRESENT_MASK, 24'd0}, "streams not enabled again", value);
+      for (int stream = 0; stream < 8; stream++) begin
+        plan_enable[stream] = 1'b1;
+      end
+
+      // FLUSH write across the reset
+      for (int trial = 0; trial < RING_RESET_TRIALS; trial++) begin
+        offset = RING_RESET_FIRST_NS + trial * RING_RESET_STEP_NS;
+        errors = error_count;
+        flush_across_ring_reset(trial, offset, applied);
+        applied_count[1] += int'(applied);
+        failed_count[1] += int'(error_count != errors);
+      end
+
+      $display("ring_reset_command: resets %0.1f to %0.1f ns from byte 5 of the write",
+               RING_RESET_FIRST_NS, RING_RESET_FIRST_NS + (RING_RESET_TRIALS - 1) * RING_RESET_STEP_NS);
+      $display("ring_reset_command: ENABLE applied in %0d of %0d resets, %0d trials failed",
+               applied_count[0], RING_RESET_TRIALS, failed_count[0]);
+      $display("ring_reset_command: FLUSH applied in %0d of %0d resets, %0d trials failed",
+               applied_count[1], RING_RESET_TRIALS, failed_count[1]);
+
+      // Writes both lost and applied show that the sweep crossed the write
+      foreach (applied_count[index]) begin
+        if (applied_count[index] == 0 || applied_count[index] == RING_RESET_TRIALS) begin
+          check_fail($sformatf("ring_reset_command: the %s sweep did not cross the write",
+                               (index == 0) ? "ENABLE" : "FLUSH"));
+        end
+      end
+      wait_drained();
+      expect_error_clean("ERROR after the ring resets");
+    endtask
+
+    // ========================================================================
     // Long chunk run
     // ========================================================================
     // One chunk of more than 2^16 coded bytes on every stream sets bit 16 of
@@ -3401,6 +3632,7 @@ module leine_rce_tb;
       "long_chunk":         runs.test_long_chunk();
       "clear_chunk_end":    runs.test_clear_chunk_end();
       "core_reset_intake":  runs.test_core_reset_intake();
+      "ring_reset_command": runs.test_ring_reset_command();
       default:              fatal($sformatf("unknown run %s", test_name));
     endcase
 
