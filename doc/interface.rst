@@ -35,6 +35,7 @@ Port                   Dir  Width  Clock       Function
 ``rst_n``              in   1      async       core reset, active low
 ``s_tok_tvalid``       in   1      clk         token valid
 ``s_tok_tready``       out  1      clk         token ready, from a register
+                                               and the core reset
 ``s_tok_tdata``        in   64     clk         token (section 3)
 ``s_tok_tdest``        in   3      clk         stream number
 ``s_tok_tlast``        in   1      clk         the chunk ends after this token
@@ -58,7 +59,8 @@ Port                   Dir  Width  Clock       Function
 =====================  ===  =====  ==========  ===============================
 
 Every output comes from a register, and no combinational path runs from an
-input port to an output port. Every input is registered before it feeds any
+input port to an output port. ``s_tok_tready`` and ``m_byt_tvalid`` are also
+gated by the synchronized core reset (section 8). Every input is registered before it feeds any
 logic of consequence. The scan chains are stitched in the layout, so in the
 RTL ``scan_in`` is unused and ``scan_out`` is tied low.
 
@@ -379,7 +381,8 @@ reset. The core holds a reset notice, set by its reset, until the ring side
 has taken the marked first status word, so even a core reset shorter than a
 ``ring_clk`` cycle is seen. The ring side sees a core reset within 3
 ``ring_clk`` cycles of ``rst_n`` falling. The flag is set again by the first
-unmarked status word that follows. After a core reset, core-side registers
+unmarked status word that follows, except that the first word taken after a
+ring reset is dropped (section 8). After a core reset, core-side registers
 answer again within 64 ``ring_clk`` cycles of ``rst_n`` rising. While the flag
 is clear, a request for a core-side register returns nack with done set and
 changes nothing. CONFIG never depends on the flag.
@@ -396,11 +399,13 @@ and after each reset is listed below.
 ==================  ==========================================  ==========================================
 Ports               Core reset alone (``rst_n``)                Ring reset alone (``ring_rst_n``)
 ==================  ==========================================  ==========================================
-``s_tok_*``         ``s_tok_tready`` is 0 during the reset and  not affected
-                    rises at the third ``clk`` edge that
-                    samples ``rst_n`` high
-``m_byt_*``         ``m_byt_tvalid`` is 0, and beats not yet    not affected
-                    sent are dropped
+``s_tok_*``         ``s_tok_tready`` is 0 from the third        not affected
+                    ``clk`` edge that samples ``rst_n`` low
+                    and rises at the third edge that samples
+                    it high
+``m_byt_*``         ``m_byt_tvalid`` is 0 from the third        not affected
+                    ``clk`` edge that samples ``rst_n`` low,
+                    and beats not yet sent are dropped
 ``ring_out_*``      packets forwarded as usual, core-side       ``ring_out_valid`` is 0, and
                     requests answered with nack                 ``ring_in_*`` is ignored
 ==================  ==========================================  ==========================================
@@ -408,9 +413,10 @@ Ports               Core reset alone (``rst_n``)                Ring reset alone
 A core reset aborts every open chunk, empties the token FIFOs, resets every
 core register (ENABLE to every present stream, the byte counts to 0, ERROR to
 0x00010000) and starts a clear of every stream's counters, which takes 256
-``clk`` cycles before each stream's first literal. A token offered in the
-first cycle after ``rst_n`` rises waits for ``s_tok_tready`` and is then coded
-normally after the clear.
+``clk`` cycles before each stream's first literal. Tokens taken at the first
+two edges that sample ``rst_n`` low are dropped with their chunks. A token
+offered in the first cycle after ``rst_n`` rises waits for ``s_tok_tready``
+and is then coded normally after the clear.
 
 A ring reset empties the ring node and its shadows and clears the shadow valid
 flag. After it, the node ignores ring input until it has seen one idle cycle
@@ -418,13 +424,15 @@ flag. After it, the node ignores ring input until it has seen one idle cycle
 header. The synchronizer holds the node in reset up to the second ``ring_clk``
 edge that samples ``ring_rst_n`` high, so the idle cycle counts from the third
 edge on. A packet whose header arrives earlier is neither answered nor
-forwarded. CONFIG reads work from then on, and core-side registers answer
-nack until the first status word arrives, within 64 ``ring_clk`` cycles of
-the third edge that samples ``ring_rst_n`` high.
+forwarded. CONFIG reads work from then on. The first status word taken after
+the reset is dropped, because the core may have sampled it before it applied
+a command that was in flight. Core-side registers answer nack until the next
+status word arrives, within 64 ``ring_clk`` cycles of the third edge that
+samples ``ring_rst_n`` high.
 
 A command handshake in flight at either reset returns to idle. A command that
-the core had already applied stays applied, and the first status word after
-the reset shows the state.
+the core had already applied stays applied, and the first status word that
+the ring side adopts after the reset shows the state.
 
 
 9. Ordering
@@ -495,7 +503,8 @@ resource, or states that the order is free.
      - Dropped without an answer, because the node is still in reset or has
        not yet seen an idle cycle (section 8). The host must repeat it. A
        packet after the idle cycle gets CONFIG at once, and nack for
-       core-side registers until the first status word.
+       core-side registers until the first status word that the ring side
+       adopts (section 8).
    * - A request to the node while its core is in reset
      - Done set, nack set, nothing changes, and the packet goes on. CONFIG
        answers.
@@ -505,7 +514,8 @@ resource, or states that the order is free.
        is undone by the core reset, and ERROR bit 16 shows the reset.
    * - A command in flight at a ring reset
      - Applied or lost, depending on whether the core had applied it. The
-       first status word after the reset shows the state.
+       first status word that the ring side adopts after the reset shows the
+       state, and every later read agrees with it.
    * - An error event in the same cycle as its W1C clear
      - The bit stays set.
    * - A read of a counting register

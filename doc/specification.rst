@@ -338,7 +338,10 @@ The two clocks are asynchronous to each other in both modes. The mode value of
 Both reset ports are asynchronous and active low. Each is synchronized by a
 two-flop chain (``rce_reset_sync``) in its own domain, and the chain output is
 used as a synchronous, active-high reset, because the ASAP7 scan flops have no
-asynchronous reset. Datapath registers and FIFO storage have no reset.
+asynchronous reset. Datapath registers and FIFO storage have no reset. The
+synchronized core reset also gates ``s_tok_tready`` and ``m_byt_tvalid`` after
+their registers, so that no token or beat moves at the edge at which the reset
+acts.
 
 A core reset alone aborts every open chunk, drops the beats not yet sent,
 empties the token FIFOs and resets every core register. It then starts a clear
@@ -349,7 +352,9 @@ state.
 
 A ring reset alone empties the ring node and its shadows, forwards nothing
 while it lasts, and leaves coding undisturbed. Commands that the core has
-already applied stay applied. What each reset shows at the ports is given in
+already applied stay applied. The first status word taken after a ring reset
+is dropped, because the core may have sampled it before it applied a command
+that was in flight at the reset. What each reset shows at the ports is given in
 LEINE-RCE Interface, section 8.
 
 5.3 Crossings

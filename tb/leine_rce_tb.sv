@@ -1966,6 +1966,13 @@ module leine_rce_tb;
                counts_read, oldest_count_ns / RING_PERIOD_NS);
       $display("ring: STALLS reads %0d after the traffic", value);
       expect_error_clean("ERROR after the ring tests");
+
+      // Added to this run, since the sign-off allows twelve runs. The ring
+      // reset run clears ERROR bit 16, which these items expect set.
+      wait_drained();
+      test_clear_chunk_end();
+      wait_drained();
+      test_ring_reset_command();
     endtask
 
     // ========================================================================
@@ -2088,6 +2095,10 @@ module leine_rce_tb;
         expect_register(REG_BYTES_TOTAL + 7'(stream), 32'(bytes_seen[stream]),
                         $sformatf("BYTES_TOTAL of stream %0d after the core reset", stream));
       end
+
+      // Added to this run, since the sign-off allows twelve runs
+      wait_drained();
+      test_core_reset_intake();
     endtask
 
     // ========================================================================
