@@ -562,12 +562,20 @@ value.
 10.2 Hand-off views
 -------------------
 
-``make handoff`` writes the hand-off views of the frozen block from its
-repaired routed database into ``build/handoff/leine_rce``, and those of the
-ECO block from the ECO's routed database into ``build/handoff/leine_rce_eco``
-(``make handoff-frozen`` and ``make handoff-eco`` write one each). Each
-folder holds the files listed below, and the ECO block's SPEF is extracted
-on the revised rules.
+The hand-off views of each delivered block are written from its routed
+database into a folder of its own, as listed below.
+
+==================  =====================================  ===========================
+Block               Folder                                 Target
+==================  =====================================  ===========================
+frozen              ``build/handoff/leine_rce``            ``make handoff-frozen``
+PDK revision ECO    ``build/handoff/leine_rce_eco``        ``make handoff-eco``
+LC-1 (0x0101)       ``build/handoff/leine_rce_meco``       ``make handoff-meco``
+==================  =====================================  ===========================
+
+``make handoff`` writes the first two. Each folder holds the files listed
+below, and the SPEF of the ECO and LC-1 blocks is extracted on the revised
+rules.
 
 ==========================  ==========  =========================================
 File                        Corner      Content
