@@ -462,6 +462,28 @@ markers. Area is the placed standard-cell and macro area.
      - 0
      - 33,875
      - 56,711
+   * - R27
+     - 49db9e6
+     - 3
+     - empty build folder, RTL repairs and 10% macro check derate; frozen block SIGNOFF PASS (28 passed); skew 75.2 ps SS, 45.6 ps FF; clock pin slew 54.0 ps at TT; stopped before the ECO and LC-1 sign-off
+     - +5.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 34,130
+     - 56,151
+   * - R27
+     - 49db9e6
+     - 3
+     - the same run, PDK revision ECO on the flow's timer: -11.7 ps at SS before, one banned cell swapped and five cells to SLVT; not signed off
+     - +4.8
+     - 0
+     - +3.6
+     - 0
+     - 
+     - 
+     - 56,151
    * - C01
      - 50f86ad
      - 3

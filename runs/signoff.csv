@@ -1,20 +1,20 @@
 name,figure,value
 leine_rce,bench_lanes,3
 leine_rce,bench_mbps,2700
-leine_rce,cell_area_um2,8594.05
+leine_rce,cell_area_um2,8538.75
 leine_rce,core_area_um2,64564.4
 leine_rce,die_area_um2,67371.3
-leine_rce,excepted_endpoints,2652
+leine_rce,excepted_endpoints,2628
 leine_rce,exceptions,10
-leine_rce,hold_slack_ns,0.002697
+leine_rce,hold_slack_ns,0.003651
 leine_rce,lane_mbps,900
 leine_rce,max_delays_ns,19.111
 leine_rce,period_ns,1.111
-leine_rce,power_mw,106.126
-leine_rce,setup_slack_ns,0.022993
-leine_rce,synth_cells,54458
-leine_rce,timed_endpoints,46068
-leine_rce,wire_length_um,422950
+leine_rce,power_mw,106.171
+leine_rce,setup_slack_ns,0.005412
+leine_rce,synth_cells,54338
+leine_rce,timed_endpoints,45982
+leine_rce,wire_length_um,419845
 leine_rce_eco,bench_lanes,3
 leine_rce_eco,bench_mbps,2700
 leine_rce_eco,cell_area_um2,8594.05
