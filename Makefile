@@ -349,13 +349,20 @@ SCAN_STAGE ?= 3_place
 SCAN_ODB   ?= $(RESULTS)/$(SCAN_STAGE).odb
 SCAN_SIM    = python3 scripts/scan_shift_sim.py --odb $(SCAN_ODB) --chains $(REPORTS)/scan_chains.txt
 
-.PHONY: fourstate fourstate-fault scan-sim scan-sim-fault
+.PHONY: fourstate fourstate-fault lc1-fourstate lc1-fourstate-fault scan-sim scan-sim-fault
 
 fourstate:
 	python3 scripts/fourstate_sim.py --out $(OWN_CHECKS)/fourstate
 
 fourstate-fault:
 	python3 scripts/fourstate_sim.py --fault tvalid_reset --out $(OWN_CHECKS)/fourstate-tvalid_reset
+
+lc1-fourstate: lc1-rtl
+	python3 scripts/fourstate_sim.py --design eco/lc1/design.json --out $(OWN_CHECKS)/fourstate-lc1
+
+lc1-fourstate-fault: lc1-rtl
+	python3 scripts/fourstate_sim.py --design eco/lc1/design.json --fault tvalid_reset \
+	  --out $(OWN_CHECKS)/fourstate-lc1-tvalid_reset
 
 scan-sim:
 	$(SCAN_SIM) --out $(OWN_CHECKS)/scan-$(SCAN_STAGE)
@@ -430,7 +437,7 @@ SIGNOFF_ARGS ?=
 signoff: repair
 	python3 scripts/ci_steps.py signoff-run worst-paths routed-timing clock-image own-checks handoff-frozen \
 	  frozen-revised-signoff eco-signoff-run eco-worst-paths eco-routed-timing eco-own-checks handoff-eco eco-changes eco-slack \
-	  meco-signoff-run meco-worst-paths meco-routed-timing meco-own-checks handoff-meco meco-changes
+	  meco-signoff-run meco-worst-paths meco-routed-timing meco-own-checks lc1-fourstate handoff-meco meco-changes
 
 signoff-run: repair
 	@mkdir -p $(dir $(SIGNOFF_OUT))

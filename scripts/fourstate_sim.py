@@ -27,23 +27,35 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--fault", choices=sorted(FAULTS))
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
 
-    # Sources as design.json lists them, one of them damaged in fault mode
-    files = [str(ROOT / name) for name in json.loads((ROOT / "design.json").read_text())["files"]]
+    # Sources as the design file lists them, one of them damaged in fault mode.
+    # A fault names its file by module file name, so it also finds the file in
+    # a patched copy of the RTL.
+    design = ROOT / args.design
+    files = [str(ROOT / name) for name in json.loads(design.read_text())["files"]]
+    missing = [path for path in files if not pathlib.Path(path).is_file()]
+    if missing:
+        print(f"FOURSTATE ERROR {len(missing)} sources of {args.design} are missing, first {missing[0]}")
+        sys.exit(1)
     if args.fault:
         name, text, replacement, _ = FAULTS[args.fault]
-        source = (ROOT / name).read_text()
+        matches = [path for path in files if pathlib.Path(path).name == pathlib.Path(name).name]
+        if len(matches) != 1:
+            print(f"FOURSTATE ERROR fault {args.fault}: {args.design} lists {pathlib.Path(name).name} {len(matches)} times")
+            sys.exit(1)
+        source = pathlib.Path(matches[0]).read_text()
         if source.count(text) != 1:
-            print(f"FOURSTATE ERROR fault {args.fault}: the reset to remove is not found once in {name}")
+            print(f"FOURSTATE ERROR fault {args.fault}: the reset to remove is not found once in {matches[0]}")
             sys.exit(1)
         damaged = out / pathlib.Path(name).name
         damaged.write_text(source.replace(text, replacement))
-        files = [str(damaged) if path == str(ROOT / name) else path for path in files]
+        files = [str(damaged) if path == matches[0] else path for path in files]
 
     binary = out / "fourstate.vvp"
     compiled = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "fourstate_tb", *files,
