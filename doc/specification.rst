@@ -546,7 +546,10 @@ the ``ring_clk`` flops. Each chain runs west to east, from its ``scan_in`` pin
 on the west edge to its ``scan_out`` pin on the east edge. No chain ends on
 the first stage of a synchronizer, so that no scan output port is driven from
 a flop that samples an asynchronous input. The first stages are found by
-name, as the register ``stage1`` of ``rce_sync`` and ``rce_reset_sync``.
+name, as the register ``stage1`` of ``rce_sync`` and ``rce_reset_sync``. No
+chain ends on a spare flop either (section 14), because placement repair
+upsizes the driver of the long wire to the ``scan_out`` buffer, and the
+cluster would then lose its planned mix.
 
 After the clock tree, each chain is put in a new order that keeps its flops
 and ports. It takes its flops leaf net by leaf net, the leaves from west to
@@ -555,8 +558,8 @@ the earliest. A shift path then mostly runs between flops of one leaf or into
 an earlier clock, which keeps the hold buffers of the shift paths few. The
 first and last flop of a chain are port registers, so they are taken out of
 that order: each is the flop of the chain's two outer steps whose clock
-arrives nearest the mean, and the last is never a synchronizer's first
-stage.
+arrives nearest the mean, and neither is a synchronizer's first stage or a
+spare flop.
 
 The macros are not part of any chain. Their chip enable and write enable are
 forced low while ``scan_en`` is high, so a shift never reads or writes them.

@@ -166,7 +166,8 @@ proc nearest_end {keys steps mean {other ""}} {
   set best_error 1e9
   foreach key $keys {
     lassign $key step_index arrival net x inst
-    if {$step_index ni $steps || $inst eq $other || [string match *stage1* [$inst getName]]} {
+    set name [$inst getName]
+    if {$step_index ni $steps || $inst eq $other || [string match *stage1* $name] || [string match spare_c*_flop_* $name]} {
       continue
     }
     set error [expr {abs($arrival - $mean)}]
@@ -195,8 +196,8 @@ dict for {chain keys} $chains {
 
   # The chain's end flops are port registers, so they are taken from the
   # flops of the two outer steps whose clock is nearest the mean, rather
-  # than from the leaf order. This also keeps the last flop off a
-  # synchronizer's first stage.
+  # than from the leaf order. Neither is a synchronizer's first stage or a
+  # spare flop.
   set mean [dict get $means [expr {$chain == 15 ? "ring" : "core"}]]
   set steps [lsort -integer -unique [lmap key $sorted {lindex $key 0}]]
   lassign [nearest_end $sorted [lrange $steps 0 1] $mean] first first_error

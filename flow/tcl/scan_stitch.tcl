@@ -86,6 +86,13 @@ proc first_stage {inst} {
   return [string match *stage1* [$inst getName]]
 }
 
+# A spare flop must not end a chain either. The wire to the scan_out buffer is
+# long, and placement repair would upsize the flop, so that its cluster lost
+# the planned mix.
+proc spare_flop {inst} {
+  return [string match spare_c*_flop_* [$inst getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
@@ -162,14 +169,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     utl::error FLW 931 "scan stitch: chain $chain has no flops"
   }
 
-  # Keep a synchronizer's first stage off the end of the chain.
+  # Keep a synchronizer's first stage and a spare flop off the end of the chain.
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![first_stage [lindex $flops $index]]} {
+    set inst [lindex $flops $index]
+    if {![first_stage $inst] && ![spare_flop $inst]} {
       break
     }
   }
   if {$index < 0} {
-    utl::error FLW 932 "scan stitch: chain $chain holds only synchronizer first stages"
+    utl::error FLW 932 "scan stitch: chain $chain holds only synchronizer first stages and spare flops"
   }
   set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
