@@ -484,6 +484,50 @@ markers. Area is the placed standard-cell and macro area.
      - 
      - 
      - 56,151
+   * - R28
+     - 1cf9078
+     - 3
+     - R27's build continued; frozen block SIGNOFF PASS (28 passed); skew 75.2 ps SS, 45.6 ps FF; own spare report failed (cluster 31 holds an upsized spare flop); frozen release run PASS
+     - +5.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 34,130
+     - 56,151
+   * - R28
+     - 1cf9078
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF PASS (29 passed), one banned cell and five SLVT swaps; own spare report failed on cluster 31
+     - +4.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 34,130
+     - 56,151
+   * - R28
+     - 1cf9078
+     - 3
+     - the same run, LC-1 block by metal-only ECO (23 spares, 49 nets routed again, 460 with changed wires, 0 cells changed) SIGNOFF PASS (29 passed); own spare report failed on cluster 31
+     - +4.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 34,130
+     - 56,151
+   * - R29
+     - 62f16f3
+     - 3
+     - empty build folder, no chain ends on a spare flop; spare report passes on the placement; global route (detailed route still running at this record)
+     - +0.3
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - not recorded
+     - not recorded
    * - C01
      - 50f86ad
      - 3

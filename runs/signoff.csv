@@ -17,33 +17,33 @@ leine_rce,timed_endpoints,45982
 leine_rce,wire_length_um,419845
 leine_rce_eco,bench_lanes,3
 leine_rce_eco,bench_mbps,2700
-leine_rce_eco,cell_area_um2,8594.05
+leine_rce_eco,cell_area_um2,8538.75
 leine_rce_eco,core_area_um2,64564.4
 leine_rce_eco,die_area_um2,67371.3
-leine_rce_eco,excepted_endpoints,2652
+leine_rce_eco,excepted_endpoints,2628
 leine_rce_eco,exceptions,10
-leine_rce_eco,hold_slack_ns,0.003361
+leine_rce_eco,hold_slack_ns,0.003603
 leine_rce_eco,lane_mbps,900
 leine_rce_eco,max_delays_ns,19.111
 leine_rce_eco,period_ns,1.111
-leine_rce_eco,power_mw,106.274
-leine_rce_eco,setup_slack_ns,0.007894
-leine_rce_eco,synth_cells,54458
-leine_rce_eco,timed_endpoints,46068
-leine_rce_eco,wire_length_um,422950
+leine_rce_eco,power_mw,106.321
+leine_rce_eco,setup_slack_ns,0.004768
+leine_rce_eco,synth_cells,54338
+leine_rce_eco,timed_endpoints,45982
+leine_rce_eco,wire_length_um,419845
 leine_rce_meco,bench_lanes,3
 leine_rce_meco,bench_mbps,2700
-leine_rce_meco,cell_area_um2,8594.05
+leine_rce_meco,cell_area_um2,8538.75
 leine_rce_meco,core_area_um2,64564.4
 leine_rce_meco,die_area_um2,67371.3
-leine_rce_meco,excepted_endpoints,2652
+leine_rce_meco,excepted_endpoints,2628
 leine_rce_meco,exceptions,10
-leine_rce_meco,hold_slack_ns,0.003638
+leine_rce_meco,hold_slack_ns,0.003619
 leine_rce_meco,lane_mbps,900
 leine_rce_meco,max_delays_ns,19.111
 leine_rce_meco,period_ns,1.111
-leine_rce_meco,power_mw,106.274
-leine_rce_meco,setup_slack_ns,0.007897
-leine_rce_meco,synth_cells,54066
-leine_rce_meco,timed_endpoints,46072
-leine_rce_meco,wire_length_um,423461
+leine_rce_meco,power_mw,106.319
+leine_rce_meco,setup_slack_ns,0.004928
+leine_rce_meco,synth_cells,54177
+leine_rce_meco,timed_endpoints,45986
+leine_rce_meco,wire_length_um,420353
