@@ -520,12 +520,12 @@ markers. Area is the placed standard-cell and macro area.
    * - R29
      - 62f16f3
      - 3
-     - empty build folder, no chain ends on a spare flop; spare report passes on the placement; global route (detailed route still running at this record)
+     - empty build folder, no chain ends on a spare flop; spare report passes on the placement; global route figures; detailed route 2 h 18 min beside other runs, 31.6 GB, 18,791 to 0 violations; routed repair and sign-off still running at this record
      - +0.3
      - 0
      - +5.0
      - 0
-     - not run
+     - 0
      - not recorded
      - not recorded
    * - C01
