@@ -60,6 +60,22 @@ if {[llength $listed] != $count} {
   error "clock_split: $::env(NETS) names $count nets but holds [llength $listed] rows"
 }
 
+# The tree stage balances some leaves with an inverter whose output is left
+# open (clkload*). Such a dummy load stays on the leaf buffer, beside which it
+# is placed, and does not stop the split. In run R29 one leaf of 69.4 ps
+# carried one, and was left over the guard.
+proc dummy_load {inst} {
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The leaf buffer and its registers, or an empty list with the reason
 proc leaf {net} {
   set driver ""
@@ -74,6 +90,9 @@ proc leaf {net} {
       continue
     }
     set master [$inst getMaster]
+    if {[dummy_load $inst]} {
+      continue
+    }
     if {[$master isBlock] || ![$master isSequential]} {
       return [list "" "it drives [[$inst getMaster] getName] [$inst getName], not only registers"]
     }
