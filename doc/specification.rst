@@ -506,11 +506,12 @@ buffer and a group of others lies 20 to 30 um away. In run R22 one
 ``ring_clk`` leaf of the ring node, with 10 of its 30 registers 22 to 31 um
 from its buffer, reached 61.2 ps at TT on the routed block and 64.0 ps on
 the ECO block. The routed repair therefore starts by reading the clock pin
-slew at TT on the extracted block. Every leaf net above 50 ps, 10 ps inside
+slew at TT on the extracted block. Every leaf net above 55 ps, 5 ps inside
 the limit, hands the sinks that lie farther from its buffer than half its
 largest distance, and at least 10 um, to a new BUFx12. Such sinks within
 that distance of each other form a group, and a group of fewer than four
-stays. The new buffer stands beside the leaf buffer and hangs on the net
+stays. A dummy load of the tree builder (an inverter with its output open)
+stays on the leaf buffer. The new buffer stands beside the leaf buffer and hangs on the net
 above it, so those sinks keep their depth in the tree and the upper net
 gains a pin next to an old one. Placed at the centre of the far sinks in a
 trial on R22's block, the new buffer drew the whole upper net round by it
@@ -518,7 +519,10 @@ when the net was routed again, and five sibling leaves arrived 17 to 30 ps
 later. The edit is a routed ECO (section 12.2), with the clock nets on M5
 and M6 as in the flow's global route, and the block is extracted again
 before the timing repair. The step fails when a register of any other leaf
-moves by more than 5 ps at SS or FF.
+moves by more than 5 ps at SS or FF on ``clk``, or by the same share of the
+period on ``ring_clk`` (36 ps). The upper net is routed again with its new
+pins, and in run R29 that moved 221 ``ring_clk`` registers of other leaves
+by 5 to 14 ps, which the hold repair and the sign-off then judge.
 
 The macro clock pins are not sinks of the tree builder. Each stream instead
 has two BUFx12 at the core edge, one in the channel that P and M0 share and

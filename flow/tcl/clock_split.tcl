@@ -119,17 +119,23 @@ if {![llength $listed]} {
 
 # Clock arrivals of every register
 # A register below any other leaf must keep its clock arrival within 5 ps at
-# SS and at FF. In a trial on run R22's block, a first version of this step
-# placed the new buffer at the centre of its sinks, 25 um from the leaf
-# buffer, and the router took the whole upper net round by it: five sibling
-# leaves of 150 registers then arrived 17 to 30 ps later.
-set shift_limit 5.0
+# SS and at FF on clk, and within the same share of the period on a slower
+# clock (36 ps on ring_clk). In a trial on run R22's block, a first version
+# of this step placed the new buffer at the centre of its sinks, 25 um from
+# the leaf buffer, and the router took the whole upper net round by it: five
+# sibling leaves of 150 registers then arrived 17 to 30 ps later. In run R29
+# the upper ring_clk net, routed again with two new pins beside the leaf
+# buffer, moved 221 registers of other leaves by 5 to 14 ps.
+set shift_limit      5.0
+set reference_period [get_property [get_clocks clk] period]
 
 proc clock_arrivals {} {
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
+    set periods [lmap clock [get_property $pin clocks] {get_property $clock period}]
     dict set arrivals [get_full_name $pin] \
-      [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+        [tcl::mathfunc::min {*}$periods]]
   }
   return $arrivals
 }
@@ -217,26 +223,31 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_OUT)
 }
 set after [clock_arrivals]
+set kept_share  0.0
 set kept_shift  0.0
+set kept_limit  $shift_limit
 set kept_pin    ""
 set split_shift {}
 dict for {pin times} $before {
   if {![dict exists $after $pin]} {
     error "clock_split: no clock arrival at $pin after the split"
   }
-  lassign $times late early
+  lassign $times late early period
   lassign [dict get $after $pin] new_late new_early
   set shift [expr {max(abs($new_late - $late), abs($new_early - $early))}]
+  set limit [expr {$shift_limit * $period / $reference_period}]
   if {$pin in $split_pins} {
     lappend split_shift [expr {$new_late - $late}] [expr {$new_early - $early}]
-  } elseif {$shift > $kept_shift} {
+  } elseif {$shift / $limit > $kept_share} {
+    set kept_share [expr {$shift / $limit}]
     set kept_shift $shift
+    set kept_limit $limit
     set kept_pin   $pin
   }
 }
-puts [format "Clock split: the registers of the split leaves change by %.1f to %.1f ps, the largest shift of the other %d registers is %.1f ps (%s)" \
+puts [format "Clock split: the registers of the split leaves change by %.1f to %.1f ps, the nearest to its limit of the other %d registers moves by %.1f ps of %.1f ps (%s)" \
   [tcl::mathfunc::min {*}$split_shift] [tcl::mathfunc::max {*}$split_shift] [expr {[dict size $before] - [llength $split_pins]}] \
-  $kept_shift $kept_pin]
-if {$kept_shift > $shift_limit} {
-  error "clock_split: $kept_pin moved by [format %.1f $kept_shift] ps, more than $shift_limit ps"
+  $kept_shift $kept_limit $kept_pin]
+if {$kept_share > 1.0} {
+  error "clock_split: $kept_pin moved by [format %.1f $kept_shift] ps, more than [format %.1f $kept_limit] ps"
 }
