@@ -658,22 +658,21 @@ The M8 straps under them belong to the grid of the block and are not pins.
 The timing models contain the clock trees of the block, so the chip
 balances its clock tree against the insertion delay of each clock, from the
 clock pin to the register clock pins. The figures below are in ps, the
-mean over the registers of each clock with the earliest and latest arrival.
-They were measured by ``make routed-timing`` (the clock report of the
-repaired frozen block) and ``make eco-routed-timing`` (the ECO block on the
-revised extraction rules) in run R23, the release run of release 1.1, with
-the macros left out. Each model also gives the earliest and latest
-insertion delay of each clock in the clock tree path arcs of its clock pin.
-Release 1.0 gave 565.0 ps at SS and 344.9 ps at FF for ``clk`` on the
-frozen block.
+mean over the registers of each clock with the earliest and latest arrival,
+with the macros left out. They were measured in run R29, the release run of
+release 1.3, by ``make routed-timing`` on the repaired frozen block, and by
+``make eco-routed-timing`` and ``make meco-routed-timing`` on the ECO and
+LC-1 blocks with the revised extraction rules. Each model also gives the
+earliest and latest insertion delay of each clock in the clock tree path
+arcs of its clock pin.
 
 Frozen block:
 
 ============  ==========  ==============  ==========  ==============
 Clock         SS mean     SS range        FF mean     FF range
 ============  ==========  ==============  ==========  ==============
-``clk``       379.9       354.7 to 420.0  225.3       210.6 to 251.6
-``ring_clk``  157.1       147.3 to 171.5  93.0        82.5 to 107.0
+``clk``       416.3       388.7 to 462.6  247.1       221.0 to 279.0
+``ring_clk``  173.1       158.9 to 186.4  100.7       87.3 to 114.5
 ============  ==========  ==============  ==========  ==============
 
 ECO block on the revised PDK:
@@ -681,8 +680,17 @@ ECO block on the revised PDK:
 ============  ==========  ==============  ==========  ==============
 Clock         SS mean     SS range        FF mean     FF range
 ============  ==========  ==============  ==========  ==============
-``clk``       385.9       359.8 to 426.4  228.8       214.1 to 255.6
-``ring_clk``  159.9       149.8 to 175.0  94.5        83.8 to 109.1
+``clk``       423.5       395.4 to 471.3  251.1       224.0 to 284.0
+``ring_clk``  176.8       162.0 to 190.6  102.7       88.9 to 117.2
+============  ==========  ==============  ==========  ==============
+
+LC-1 block (version 0x0101) on the revised PDK:
+
+============  ==========  ==============  ==========  ==============
+Clock         SS mean     SS range        FF mean     FF range
+============  ==========  ==============  ==========  ==============
+``clk``       423.5       395.4 to 471.3  251.1       224.0 to 284.1
+``ring_clk``  176.9       162.1 to 190.7  102.8       88.9 to 117.3
 ============  ==========  ==============  ==========  ==============
 
 10.6 Port budgets

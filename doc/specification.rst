@@ -484,9 +484,9 @@ sequencer gate, two or three levels to an entry gate and one leaf BUFx12 to
 the entry registers. On the tree stage's estimate the mean ``clk``
 insertion delay at SS was 427 ps and the latest register 470 ps, and on the
 global-route estimate 438 and 478 ps (run R20, trial t14). The mean must
-be at most 450 ps at SS on the routed block. Routed, the same tree gave a
-mean of 379.9 ps and a latest register at 420.0 ps at SS, and a skew of
-65.4 ps at SS and 41.0 ps at FF (run R23).
+be at most 450 ps at SS on the routed block. Routed, the tree of release 1.3
+gave a mean of 416.3 ps and a latest register at 462.6 ps at SS, and a skew
+of 73.9 ps at SS and 58.0 ps at FF (run R29).
 
 5.5 Leaves and macro clocks
 ---------------------------

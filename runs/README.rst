@@ -518,16 +518,38 @@ markers. Area is the placed standard-cell and macro area.
      - 34,130
      - 56,151
    * - R29
-     - 62f16f3
+     - 62f16f3, 4dade3e
      - 3
-     - empty build folder, no chain ends on a spare flop; spare report passes on the placement; global route figures; detailed route 2 h 18 min beside other runs, 31.6 GB, 18,791 to 0 violations; routed repair and sign-off still running at this record
-     - +0.3
+     - empty build folder at 62f16f3 through detailed route (2 h 18 min, 31.6 GB, 18,791 to 0 violations); routed repair stopped twice in the clock split, mended by 8bd5d95 and 4dade3e; make signoff of 4dade3e, frozen block SIGNOFF PASS (28 passed, lock 2 of 2), spare report passes; skew 73.9 ps SS, 58.0 ps FF; macro clock lead 23.8 ps at FF, under 25 ps on two macros; frozen release run PASS
+     - +6.6
      - 0
-     - +5.0
+     - +2.2
      - 0
      - 0
-     - not recorded
-     - not recorded
+     - 33,885
+     - 56,839
+   * - R29
+     - 4dade3e
+     - 3
+     - the same run, PDK revision ECO block SIGNOFF PASS (29 passed), one banned cell to LVT and eight cells to SLVT (-9.4 ps before); skew 75.9 ps SS, 60.1 ps FF, over the 60 ps budget; lead 22.7 ps at worst; release run PASS
+     - +6.0
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 33,885
+     - 56,839
+   * - R29
+     - 4dade3e
+     - 3
+     - the same run, LC-1 block by metal-only ECO (23 spares, 49 nets routed again, 80 with changed wires, 0 cells changed) SIGNOFF PASS (29 passed); skew 60.1 ps FF; lead 22.7 ps at worst; release run PASS
+     - +6.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 33,885
+     - 56,839
    * - C01
      - 50f86ad
      - 3
