@@ -172,8 +172,12 @@ Against R28, setup at SS gained about 1 ps on every block, and the tree
 lost ground: the ``clk`` skew at FF grew from 45.6 to 58.0 ps on the frozen
 block, the port registers spread from 18.6 to 42.5 ps, and 1,670 hold
 buffers stand where R28 had 1,016. Only the placement differs in its
-inputs, through the scan chains. The cause of the wider tree in detail was
-not analysed. Two targets of the specification that the sign-off command
+inputs, through the scan chains. The spread by gate chain of ``make
+routed-timing`` shows where the tree moved. At FF the registers behind the
+lane, line, stream and entry gates and the stream buffers arrive 16.7 to
+17.9 ps later on average than in R28, while the free-running registers stay
+at a mean of 231.7 ps (232.1 ps in R28). Why the tree builder balanced the
+gated branches later was not analysed. Two targets of the specification that the sign-off command
 does not judge are missed:
 
 - the macro clock lead at FF, under 25 ps on the two macros of lane 2,
@@ -249,10 +253,15 @@ rest of ``make signoff``, with peaks of 10.6, 11.4 and 11.7 GB.
 7. Not run
 ==========
 
-The fault targets other than ``scan-sim-fault`` and ``spare-report-fault``
-(placed database, both caught) were not run on R29's build. The arrival
+Every fault target was run on R29's build after the sign-off, and each
+check failed on its damaged input: ``check-fail-demo`` (the floorplan and
+constraint faults), ``fourstate-fault``, ``lc1-fourstate-fault``,
+``scan-sim-fault`` and ``spare-report-fault`` on the placed database,
+``kit-revision-fault``, ``banned-check-fault`` on the ECO netlist,
+``abstract-check-fault`` and ``handoff-fault``. The scan and spare faults
+were not repeated on the LC-1 block. The arrival
 check of the clock split has not been seen to fail with its limit per
 clock. Under the single 5 ps limit the same comparison stopped the second
-repair attempt. The cause of the wider clock tree against R28 (skew, port
-register spread, hold buffers) and the time of detailed routing, 2 h 18 min
-against 57 min in R23, were not analysed.
+repair attempt. Why the gated branches of the tree arrive later than in
+R28, and the time of detailed routing, 2 h 18 min against 57 min in R23,
+were not analysed.
